@@ -37,6 +37,7 @@ include tools/tools.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/flow_gate.mk
+-include scripts/flat.mk
 
 # levels that the flow lays out so far, and its last stage at each
 FLOW_LEVELS ?=
@@ -132,21 +133,33 @@ signoff: clean
 	signoff run signoff/qm_slice.toml -j $(THREADS)
 	signoff run signoff/tejat_qm.toml -j $(THREADS)
 
-# hand-off views: netlists, constraints, and what the flow has written so far
-VIEWS := build/views
-views:
-	mkdir -p $(VIEWS)
-	for level in $(LEVELS); do \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(VIEWS)/; \
-	    for file in build/$$level/1_synth.v build/$$level/6_final.v build/$$level/6_final.gds \
-	                build/$$level/6_final.spef $$(ls build/$$level/views/*.lef build/$$level/views/*.lib 2>/dev/null); do \
-	        if [ -f $$file ]; then cp $$file $(VIEWS)/$$level.$$(basename $$file); \
-	        else echo "views: $$file not built yet"; fi; \
-	    done; \
+# hand-off views of each level from its routed database; a missing view fails
+HANDOFF_DIR := build/handoff
+handoff_files = build/$(1)/6_final.gds:$(1).gds build/$(1)/views/$(1).lef:$(1).lef \
+  $(foreach corner,ss tt ff,build/$(1)/views/$(1).$(corner).lib:$(1).$(corner).lib) \
+  build/$(1)/5_route.v:$(1).v build/$(1)/5_route.spef:$(1).spef \
+  constraints/$(1).func.sdc:$(1).func.sdc constraints/$(1).shift.sdc:$(1).shift.sdc \
+  build/$(1)/views/$(1).pins.csv:$(1).pins.csv build/$(1)/reports/scan_chains.txt:$(1).scan_chains.txt \
+  $(if $(HANDOFF_SDC_$(1)),$(foreach corner,ss tt ff,build/$(1)/views/$(1).func.$(corner).sdc:$(1).func.$(corner).sdc))
+
+views: $(foreach level,$(LEVELS),views-$(level) gds-$(level) build/$(level)/views/$(level).pins.csv)
+	@mkdir -p $(HANDOFF_DIR)
+	@for pair in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+	    source=$${pair%%:*}; target=$(HANDOFF_DIR)/$${pair##*:}; \
+	    [ -s $$source ] || { echo "views: FAIL $$source is missing"; exit 1; }; \
+	    cp $$source $$target; echo "views: $$target"; \
 	done
 
+# as-built pin order of a routed level
+define pin_order_rule
+build/$(1)/views/$(1).pins.csv: build/$(1)/5_route.odb scripts/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_order.py --def build/$(1)/5_route.def --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call pin_order_rule,$(level))))
+
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff build/views
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff $(HANDOFF_DIR)
 
 # small layout pictures for the README and runs/, drawn from the placed DEF with the power straps hidden
 readme-pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png)

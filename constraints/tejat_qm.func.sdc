@@ -3,12 +3,20 @@
 # clocks
 create_clock -name clk -period 909 [get_ports clk]
 create_clock -name mgmt_clk -period 5000 [get_ports mgmt_clk]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# The hand-off constraints time the ports against virtual clocks of the controllers, whose source latency is the
+# block's mean clock arrival at its port registers at the corner that they were written for.
+if {[info exists ::handoff_arrival]} {
+    create_clock -name clk_controllers -period 909
+    create_clock -name mgmt_controllers -period 5000
+    set_clock_latency -source [dict get $::handoff_arrival clk] [get_clocks clk_controllers]
+    set_clock_latency -source [dict get $::handoff_arrival mgmt_clk] [get_clocks mgmt_controllers]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -38,8 +46,13 @@ if {!$skip_drivers} {
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set mgmt_clock [at_mean_arrival mgmt_clk]
+if {[info exists ::handoff_arrival]} {
+    set core_clock {-clock clk_controllers}
+    set mgmt_clock {-clock mgmt_controllers}
+} else {
+    set core_clock [at_mean_arrival clk]
+    set mgmt_clock [at_mean_arrival mgmt_clk]
+}
 
 # Interlaken ports
 set il_inputs [get_ports -filter "direction == input" il*]

@@ -19,7 +19,7 @@ BLOCKS_tejat_qm ?= $(BUILD_DIR)/qm_slice/views/done
 BLOCK_VIEWS_tejat_qm ?= $(addprefix $(BUILD_DIR)/qm_slice/views/qm_slice.,lef ss.lib tt.lib ff.lib)
 
 # stages that CI and sign-off build at each level
-FLOW_TARGETS ?= $(foreach level,$(FLOW_LEVELS),place-$(level) route-$(level))
+FLOW_TARGETS ?= $(foreach level,$(FLOW_LEVELS),place-$(level) route-$(level) gds-$(level))
 SIGNOFF_FLOW_TARGETS ?= $(FLOW_TARGETS)
 
 # scripts that each stage runs, beside the level's own
@@ -76,12 +76,38 @@ $(eval $(call flow_stage,5_route,route,4_cts))
 
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
+# GDS of a routed level, with the cells' and blocks' own layouts; the SRAM models have none and stay empty.
+GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_64x256.lef)
+GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY ?= fakeram.*
+GDS_BLOCK_LEFS_tejat_qm ?= $(BUILD_DIR)/qm_slice/views/qm_slice.lef
+GDS_BLOCKS_tejat_qm ?= $(BUILD_DIR)/qm_slice/6_final.gds
+
+$(BUILD_DIR)/%/6_final.gds: FORCE $(BUILD_DIR)/%/5_route.odb $$(GDS_BLOCKS_$$*)
+	@sha256sum $(BUILD_DIR)/$*/5_route.odb.inputs scripts/def2gds.py $(GDS_BLOCKS_$*) $(GDS_BLOCK_LEFS_$*) > $@.inputs.new
+	@if [ -f $@ ] && cmp -s $@.inputs.new $@.inputs; then rm $@.inputs.new; echo "flow: GDS of $* is up to date"; else \
+	  echo "flow: GDS of $* started $$(date +%T)"; \
+	  $(PYTHON) scripts/def2gds.py --def $(BUILD_DIR)/$*/5_route.def --tech $(GDS_TECH) \
+	    $(addprefix --lef ,$(GDS_LEFS) $(GDS_BLOCK_LEFS_$*)) $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$*)) \
+	    --allow-empty '$(GDS_EMPTY)' --out $@ > $(BUILD_DIR)/$*/logs/6_final_gds.log 2>&1 \
+	    || { rm -f $@.inputs.new $@; tail -20 $(BUILD_DIR)/$*/logs/6_final_gds.log; exit 1; }; \
+	  grep "^def2gds: [0-9]\|^def2gds: wrote" $(BUILD_DIR)/$*/logs/6_final_gds.log; \
+	  mv $@.inputs.new $@.inputs; echo "flow: GDS of $* ended $$(date +%T)"; \
+	fi
+
+gds-%: $(BUILD_DIR)/%/6_final.gds ;
+
+# The top's func constraints are handed off once for each corner, with the mean clock arrival as a figure.
+HANDOFF_SDC_tejat_qm ?= 1
+
 # Timing views and abstract of a partition, from the stage named, one session a corner (sign-off needs a typical one too).
 VIEWS_STAGE ?= 5_route
 
 $(BUILD_DIR)/%/views/done: FORCE $(BUILD_DIR)/%/$(VIEWS_STAGE).odb
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD_DIR)/$*/$(VIEWS_STAGE).odb.inputs $(call stage_scripts,views.tcl) \
+	@sha256sum $(BUILD_DIR)/$*/$(VIEWS_STAGE).odb.inputs $(call stage_scripts,views.tcl handoff_sdc.tcl) \
 	  $(FLOW_DIR)/$*/settings.tcl > $@.new
 	@if [ -f $@ ] && cmp -s $@.new $@; then rm $@.new; echo "flow: views of $* are up to date"; else \
 	  for corner in ss tt ff; do \
@@ -90,6 +116,13 @@ $(BUILD_DIR)/%/views/done: FORCE $(BUILD_DIR)/%/$(VIEWS_STAGE).odb
 	      VIEWS_STAGE=$(VIEWS_STAGE) SKIP_DRIVING_CELLS=1 $(PNR) -exit $(FLOW_DIR)/stages/views.tcl \
 	      > $(BUILD_DIR)/$*/logs/views_$$corner.log 2>&1 \
 	      || { rm -f $@.new; tail -20 $(BUILD_DIR)/$*/logs/views_$$corner.log; exit 1; }; \
+	    grep "^views:" $(BUILD_DIR)/$*/logs/views_$$corner.log; \
+	    if [ -n "$(HANDOFF_SDC_$*)" ]; then \
+	      LEVEL=$* BUILD=$(BUILD_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SDC=$(SDC_$*) \
+	        VIEWS_STAGE=$(VIEWS_STAGE) $(PNR) -exit $(FLOW_DIR)/stages/handoff_sdc.tcl \
+	        > $(BUILD_DIR)/$*/logs/handoff_sdc_$$corner.log 2>&1 \
+	        || { rm -f $@.new; tail -20 $(BUILD_DIR)/$*/logs/handoff_sdc_$$corner.log; exit 1; }; \
+	    fi; \
 	  done; \
 	  mv $@.new $@; \
 	fi

@@ -32,6 +32,10 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# Save the database before extraction, which drops the router's patches.
+save_stage 5_route
+write_verilog $build/5_route.v
+
 # extract and report
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
@@ -46,5 +50,3 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/route.tcl]}
 }
 write_checks 5_route
 write_route_checks 5_route $drc_count
-save_stage 5_route
-write_verilog $build/5_route.v

@@ -19,3 +19,14 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
 write_timing_model -corner $corner -library_name ${level}_$corner $build/views/$level.$corner.lib
+
+# Record the mean clock arrival at the port registers, which the hand-off constraints carry.
+set arrivals {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  dict set arrivals $name [format %.1f [mean_clock_arrival $name]]
+}
+set file [open $build/views/$level.$corner.arrival w]
+puts $file $arrivals
+close $file
+puts "views: mean clock arrival at $corner: $arrivals"
