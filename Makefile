@@ -137,7 +137,7 @@ signoff: clean
 HANDOFF_DIR := build/handoff
 handoff_files = build/$(1)/6_final.gds:$(1).gds build/$(1)/views/$(1).lef:$(1).lef \
   $(foreach corner,ss tt ff,build/$(1)/views/$(1).$(corner).lib:$(1).$(corner).lib) \
-  build/$(1)/5_route.v:$(1).v build/$(1)/5_route.spef:$(1).spef \
+  build/$(1)/6_final.v:$(1).v build/$(1)/6_final.spef:$(1).spef \
   constraints/$(1).func.sdc:$(1).func.sdc constraints/$(1).shift.sdc:$(1).shift.sdc \
   build/$(1)/views/$(1).pins.csv:$(1).pins.csv build/$(1)/reports/scan_chains.txt:$(1).scan_chains.txt \
   $(if $(HANDOFF_SDC_$(1)),$(foreach corner,ss tt ff,build/$(1)/views/$(1).func.$(corner).sdc:$(1).func.$(corner).sdc))
@@ -152,9 +152,9 @@ views: $(foreach level,$(LEVELS),views-$(level) gds-$(level) build/$(level)/view
 
 # as-built pin order of a routed level
 define pin_order_rule
-build/$(1)/views/$(1).pins.csv: build/$(1)/5_route.odb scripts/pin_order.py
+build/$(1)/views/$(1).pins.csv: build/$(1)/6_final.odb scripts/pin_order.py
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/pin_order.py --def build/$(1)/5_route.def --out $$@
+	$(PYTHON) scripts/pin_order.py --def build/$(1)/6_final.def --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call pin_order_rule,$(level))))
 

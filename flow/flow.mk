@@ -19,7 +19,7 @@ BLOCKS_tejat_qm ?= $(BUILD_DIR)/qm_slice/views/done
 BLOCK_VIEWS_tejat_qm ?= $(addprefix $(BUILD_DIR)/qm_slice/views/qm_slice.,lef ss.lib tt.lib ff.lib)
 
 # stages that CI and sign-off build at each level
-FLOW_TARGETS ?= $(foreach level,$(FLOW_LEVELS),place-$(level) route-$(level) gds-$(level))
+FLOW_TARGETS ?= $(foreach level,$(FLOW_LEVELS),place-$(level) route-$(level) eco-$(level) gds-$(level))
 SIGNOFF_FLOW_TARGETS ?= $(FLOW_TARGETS)
 
 # scripts that each stage runs, beside the level's own
@@ -31,6 +31,7 @@ floorplan_scripts := floorplan.tcl tapcell.tcl pdn.tcl scan_swap.tcl
 place_scripts := place.tcl scan_stitch.tcl port_registers.tcl repair.tcl
 cts_scripts := cts.tcl
 route_scripts := route.tcl
+eco_scripts := eco.tcl
 
 .SECONDEXPANSION:
 .SECONDARY:
@@ -73,6 +74,7 @@ endef
 $(eval $(call flow_stage,3_place,place,2_floorplan))
 $(eval $(call flow_stage,4_cts,cts,3_place))
 $(eval $(call flow_stage,5_route,route,4_cts))
+$(eval $(call flow_stage,6_final,eco,5_route))
 
 $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.odb ;
 
@@ -85,11 +87,11 @@ GDS_EMPTY ?= fakeram.*
 GDS_BLOCK_LEFS_tejat_qm ?= $(BUILD_DIR)/qm_slice/views/qm_slice.lef
 GDS_BLOCKS_tejat_qm ?= $(BUILD_DIR)/qm_slice/6_final.gds
 
-$(BUILD_DIR)/%/6_final.gds: FORCE $(BUILD_DIR)/%/5_route.odb $$(GDS_BLOCKS_$$*)
-	@sha256sum $(BUILD_DIR)/$*/5_route.odb.inputs scripts/def2gds.py $(GDS_BLOCKS_$*) $(GDS_BLOCK_LEFS_$*) > $@.inputs.new
+$(BUILD_DIR)/%/6_final.gds: FORCE $(BUILD_DIR)/%/6_final.odb $$(GDS_BLOCKS_$$*)
+	@sha256sum $(BUILD_DIR)/$*/6_final.odb.inputs scripts/def2gds.py $(GDS_BLOCKS_$*) $(GDS_BLOCK_LEFS_$*) > $@.inputs.new
 	@if [ -f $@ ] && cmp -s $@.inputs.new $@.inputs; then rm $@.inputs.new; echo "flow: GDS of $* is up to date"; else \
 	  echo "flow: GDS of $* started $$(date +%T)"; \
-	  $(PYTHON) scripts/def2gds.py --def $(BUILD_DIR)/$*/5_route.def --tech $(GDS_TECH) \
+	  $(PYTHON) scripts/def2gds.py --def $(BUILD_DIR)/$*/6_final.def --tech $(GDS_TECH) \
 	    $(addprefix --lef ,$(GDS_LEFS) $(GDS_BLOCK_LEFS_$*)) $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$*)) \
 	    --allow-empty '$(GDS_EMPTY)' --out $@ > $(BUILD_DIR)/$*/logs/6_final_gds.log 2>&1 \
 	    || { rm -f $@.inputs.new $@; tail -20 $(BUILD_DIR)/$*/logs/6_final_gds.log; exit 1; }; \
@@ -103,7 +105,7 @@ gds-%: $(BUILD_DIR)/%/6_final.gds ;
 HANDOFF_SDC_tejat_qm ?= 1
 
 # Timing views and abstract of a partition, from the stage named, one session a corner (sign-off needs a typical one too).
-VIEWS_STAGE ?= 5_route
+VIEWS_STAGE ?= 6_final
 
 $(BUILD_DIR)/%/views/done: FORCE $(BUILD_DIR)/%/$(VIEWS_STAGE).odb
 	@mkdir -p $(@D)

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_route"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_route", "6_final"]
 CHECKS = ["unconstrained", "unmatched", "placement", "macros", "supply", "unrouted", "opens", "drc", "setup", "hold"]
 
 
@@ -169,7 +169,7 @@ def main():
 
     checks_path = os.path.join(reports, f"{stage}.checks")
     placed = stage != "2_floorplan"
-    routed = stage == "5_route"
+    routed = stage in ("5_route", "6_final")
     required = ["illegal_macros", "unconnected_supply_pins"]
     if placed:
         required.append("placement_faults")
@@ -221,7 +221,7 @@ def main():
             if not values:
                 raise ReportError(f"{checks_path} was not read")
             number = count(values, "route_drc_violations", checks_path)
-            path = os.path.join(reports, "5_route_drc.rpt")
+            path = os.path.join(reports, f"{stage}_drc.rpt")
             if not os.path.isfile(path):
                 raise ReportError(f"{path} is missing")
             if number == 0 and os.path.getsize(path) > 0:

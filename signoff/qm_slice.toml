@@ -4,7 +4,7 @@ patience = 2
 
 [files]
 synth = "build/qm_slice/1_synth.v"
-def = "build/qm_slice/5_route.def"
+def = "build/qm_slice/6_final.def"
 gds = "build/qm_slice/6_final.gds"
 
 [[mode]]
@@ -23,6 +23,22 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# inputs that the slice never reads
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, whose bits 1 and 0 are ignored (Tejat-QM interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable slice register has these bits, and writes to unlisted bits are ignored (Tejat-QM interface, Register map); counters clear on a write of any value"
+
+[[allow]]
+what = "unread_input"
+names = ["s2m_ndr_tag[0]", "s2m_ndr_tag[1]", "s2m_ndr_tag[2]", "s2m_ndr_tag[10]", "s2m_ndr_tag[11]", "s2m_drs_tag[7]", "s2m_drs_tag[8]", "s2m_drs_tag[9]", "s2m_drs_tag[10]", "s2m_drs_tag[11]"]
+reason = "a write completion is matched by its write-tracker entry (tag bits 9 to 3) and a read by its reorder slot (bits 6 to 0), with bit 12 telling them apart; the other bits of the slice's own tag come back as the slice sent them and are not needed"
 
 [[inserted]]
 hold = { scan_en = 0 }

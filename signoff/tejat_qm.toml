@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/tejat_qm/1_synth.v"
-def = "build/tejat_qm/5_route.def"
+def = "build/tejat_qm/6_final.def"
 gds = "build/tejat_qm/6_final.gds"
 
 [[mode]]
@@ -30,6 +30,12 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# inputs that the top never reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, whose bits 1 and 0 are ignored (Tejat-QM interface, Register port)"
 
 [[inserted]]
 hold = { scan_en = 0 }

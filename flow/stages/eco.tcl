@@ -1,0 +1,135 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+load_stage $build/5_route.odb
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $build/5_route.spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+proc report_slack {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco: $label setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+}
+report_slack "routed"
+
+# Record every cell's place and status, so that the nets of new and moved cells can be found afterwards.
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Take hold buffers off failing setup paths where the endpoint keeps its hold margin without them.
+# The hold repair before routing buffered the Interlaken inputs against clock arrivals that routing moved, so
+# some of those chains now cost setup that hold no longer needs. Each buffer taken off is counted at 10 ps, above
+# a hold buffer's delay at FF, and 5 ps of hold slack stay.
+set hold_buffer_delay 10.0
+set hold_keep 5.0
+set removed {}
+set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+foreach end $ends {
+  set endpoint [get_full_name [$end pin]]
+  set hold [get_property [$end pin] slack_min]
+  set buffers {}
+  foreach pin [[$end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [get_property [get_pins [get_full_name $pin]] direction] eq "output"} {
+      lappend buffers $name
+    }
+  }
+  set budget [expr {$hold - $hold_keep}]
+  set take [expr {min([llength $buffers], int($budget / $hold_buffer_delay))}]
+  if {$take <= 0} continue
+  foreach name [lrange $buffers 0 [expr {$take - 1}]] {
+    if {$name ni $removed} {
+      lappend removed $name
+    }
+  }
+}
+puts "eco: [llength $removed] hold buffers taken off failing setup paths"
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+report_slack "after the hold buffers"
+
+# Repair what is left with the extracted wires, setup first, with 5 ps of margin for the sign-off extraction.
+repair_timing -setup -setup_margin 5.0 -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+report_slack "after repair"
+
+# Legalize new and resized cells only.
+set moved_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $places $name]} {
+    lassign [dict get $places $name] location master status
+    set changed [expr {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]}]
+    $inst setPlacementStatus $status
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set moved_nets [$net getName] $net
+      }
+    }
+  }
+}
+
+# Reroute the nets of new, moved and resized cells.
+foreach {name net} $moved_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $moved_nets] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/6_final_drc.rpt -bottom_routing_layer [lindex [split $routing_layers -] 0] \
+  -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 0
+set drc_count [detailed_route_num_drvs]
+set fillers {}
+foreach vt $cell_vts {
+  foreach cell $fill_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Save the database before extraction, which drops the router's patches.
+save_stage 6_final
+write_verilog $build/6_final.v
+
+# extract and report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+report_slack "final"
+source $stages/reports.tcl
+report_stage 6_final
+set wiring_check {expr {![design_is_routed]}}
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/route.tcl]} {
+  source $::env(PNR_HOOKS)/route.tcl
+}
+write_checks 6_final
+write_route_checks 6_final $drc_count
