@@ -51,7 +51,7 @@ def main():
     for path in args.gds:
         print(f"def2gds: reading {path}")
         library.read(path, options)
-    library_cells = {library.cell(index).name: index for index in range(library.cells())}
+    library_cells = {cell.name: cell.cell_index() for cell in library.each_cell()}
 
     # Read the DEF with the LEF abstracts, mapped to the platform's layers.
     layout = db.Layout()

@@ -63,7 +63,10 @@ report_slack "after the hold buffers"
 
 # Repair what is left with the extracted wires, setup first, with 5 ps of margin for the sign-off extraction.
 repair_timing -setup -setup_margin 5.0 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 report_slack "after repair"
 
 # Legalize new and resized cells only.

@@ -125,3 +125,8 @@ set hold_margin 0.0
 # routing
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# routing ECO
+# Leave out the hold repair's padding of endpoints that already meet hold, which added 8,907 buffers to the routed
+# top and moved setup from +0.9 to -11.6 ps.
+set eco_hold_margin -0.01
