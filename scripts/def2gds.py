@@ -104,9 +104,13 @@ def main():
         sys.exit(1)
     print(f"def2gds: {replaced} cells replaced by their layouts")
 
-    # Write the design's own cell as the top, without stray abstracts.
+    # Write the design's own cell as the top, without stray abstracts, and without dates so that a rebuild of the
+    # same database gives the same file.
     layout.cleanup()
-    layout.write(args.out)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"def2gds: wrote {args.out} with top cell {top.name}")
 
 
