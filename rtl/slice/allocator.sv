@@ -252,9 +252,18 @@ module allocator
     end
   end
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the FIFO never holds more than every cell
   always_ff @(posedge clk) begin
-    if (rst_n && word_write) begin
+    if (reset_seen && rst_n && word_write) begin
       assert (word_count < 11'(WORDS));
     end
   end

@@ -294,9 +294,18 @@ module link_memory
     end
   end
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that a table read never meets a service access on its bank
   always_comb begin
-    if (rst_n && read_valid && service_issue) begin
+    if (reset_seen && rst_n && read_valid && service_issue) begin
       assert (service_bank != read_bank);
     end
   end

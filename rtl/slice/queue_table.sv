@@ -494,16 +494,25 @@ module queue_table
     end
   end
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the engine never pops a queue whose successor is still being read, and the two
   // next-head writers never meet
   always_ff @(posedge clk) begin
-    if (rst_n && a3_need_link) begin
+    if (reset_seen && rst_n && a3_need_link) begin
       assert (!(a1_valid && write_next));
     end
-    if (rst_n && a1_need_link && a2_need_link) begin
+    if (reset_seen && rst_n && a1_need_link && a2_need_link) begin
       assert (a1_queue != a2_queue);
     end
-    if (rst_n && a3_need_link && a1_valid && a1_pop) begin
+    if (reset_seen && rst_n && a3_need_link && a1_valid && a1_pop) begin
       assert (a1_queue != a3_queue);
     end
   end

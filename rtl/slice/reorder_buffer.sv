@@ -375,9 +375,18 @@ module reorder_buffer
     end
   end
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that a slot receives one DRS
   always_ff @(posedge clk) begin
-    if (rst_n && drs_valid) begin
+    if (reset_seen && rst_n && drs_valid) begin
       assert (!arrived[drs_slot]);
     end
   end

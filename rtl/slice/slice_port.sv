@@ -266,12 +266,21 @@ module slice_port
   assign drs_valid = drs_valid_held && init_done && drs_tag_held[SLICE_TAG_W-1];
   assign drs_slot = drs_tag_held[ROB_SLOT_W-1:0];
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the top grants only offered lines
   always_ff @(posedge clk) begin
-    if (rst_n && write_grant) begin
+    if (reset_seen && rst_n && write_grant) begin
       assert (write_count != 3'd0);
     end
-    if (rst_n && read_grant) begin
+    if (reset_seen && rst_n && read_grant) begin
       assert (read_count != 3'd0);
     end
   end

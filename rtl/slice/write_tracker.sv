@@ -184,9 +184,18 @@ module write_tracker
     end
   end
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that a completion matches an outstanding line write
   always_ff @(posedge clk) begin
-    if (rst_n && ndr_valid) begin
+    if (reset_seen && rst_n && ndr_valid) begin
       assert (entry_outstanding[ndr_entry] != 4'd0);
     end
   end

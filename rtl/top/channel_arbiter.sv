@@ -141,28 +141,37 @@ module channel_arbiter
 
   // grant and credit checks
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pick[p] & (pick[p] - 1'b1)) == '0)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (pick[p] & (pick[p] - 1'b1)) == '0)
       else $error("port %0d granted two slices in one cycle", p);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) available[p] <= CREDIT_W'(CREDITS))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) available[p] <= CREDIT_W'(CREDITS))
       else $error("port %0d holds more than %0d credits", p, CREDITS);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !granted[p] || (available[p] != '0))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !granted[p] || (available[p] != '0))
       else $error("port %0d granted without a credit", p);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) has_credit[p] == (available[p] != '0))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) has_credit[p] == (available[p] != '0))
       else $error("port %0d credit flag disagrees with its count", p);
 
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pick[0] & pick[1]) == '0)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (pick[0] & pick[1]) == '0)
     else $error("slice granted on both ports of one channel");
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue_check
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(offer[s] && queue_valid[s][OFFER_DEPTH-1]))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(offer[s] && queue_valid[s][OFFER_DEPTH-1]))
       else $error("slice %0d offered more than %0d lines", s, OFFER_DEPTH);
 
   end

@@ -86,13 +86,22 @@ module skid_buffer #(
 
   // buffer checks
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 2'd2)
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) count <= 2'd2)
     else $error("skid buffer holds more than two messages");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(pop && !head_valid))
     else $error("skid buffer popped while empty");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_ptr == '0) || (read_ptr == '1))
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (read_ptr == '0) || (read_ptr == '1))
     else $error("skid buffer read pointer copies disagree");
 
 endmodule

@@ -375,19 +375,28 @@ module station
 
   // lane checks
 
+  // Start the checks at the first reset, because the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_check
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(req_select[p][0] && req_select[p][1]))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(req_select[p][0] && req_select[p][1]))
       else $error("station %0d: two slices in one Req slot of port %0d", COLUMN, p);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rwd_select[p][0] && rwd_select[p][1]))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(rwd_select[p][0] && rwd_select[p][1]))
       else $error("station %0d: two slices in one RwD slot of port %0d", COLUMN, p);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                      !(west_req_valid[p] && merge_req_valid[p]))
       else $error("station %0d: Req slot of port %0d written twice", COLUMN, p);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                      !(west_rwd_valid[p] && merge_rwd_valid[p]))
       else $error("station %0d: RwD slot of port %0d written twice", COLUMN, p);
 
@@ -395,14 +404,14 @@ module station
 
   for (genvar i = 0; i < 2; i++) begin : g_side_check
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ndr_deliver[i][0] && ndr_deliver[i][1]))
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(ndr_deliver[i][0] && ndr_deliver[i][1]))
       else $error("station %0d: two NDRs for slice %0d", COLUMN, SIDE[i]);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                      !(drs_deliver[i][0][GROUPS] && drs_deliver[i][1][GROUPS]))
       else $error("station %0d: two DRSs for slice %0d", COLUMN, SIDE[i]);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                      (drs_deliver[i][0] == '0 || drs_deliver[i][0] == '1)
                      && (drs_deliver[i][1] == '0 || drs_deliver[i][1] == '1))
       else $error("station %0d: DRS select copies of slice %0d disagree", COLUMN, SIDE[i]);
