@@ -108,7 +108,8 @@ floorplan-check:
 
 # CI: each step in order, timed, going on past a failure so that one run shows all
 TEST_STEPS := lock-design-bench test-slvt-check xcheck-rtl test-xcheck-check synth xcheck-slice-netlist flow-ci \
-              flow-gate test-flow-gate floorplan-check scan-shift test-scan-shift-check early slvt equiv
+              flow-gate test-flow-gate floorplan-check scan-shift test-scan-shift-check early slvt equiv \
+              register-stages test-register-stages test-flat-timing
 
 test:
 	@passed=0; failed=0; \
@@ -129,9 +130,12 @@ SIGNOFF_FLOW_TARGETS ?= $(FLOW_TARGETS)
 signoff: clean
 	$(MAKE) synth
 	$(if $(SIGNOFF_FLOW_TARGETS),$(MAKE) $(SIGNOFF_FLOW_TARGETS))
-	$(MAKE) slvt floorplan-check equiv
-	signoff run signoff/qm_slice.toml -j $(THREADS)
-	signoff run signoff/tejat_qm.toml -j $(THREADS)
+	@status=0; \
+	$(MAKE) views slvt floorplan-check equiv scan-shift register-stages || status=1; \
+	signoff run signoff/qm_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tejat_qm.toml -j $(THREADS) || status=1; \
+	$(MAKE) flat-timing FLAT_FROM=signoff || status=1; \
+	exit $$status
 
 # hand-off views of each level from its routed database; a missing view fails
 HANDOFF_DIR := build/handoff
@@ -161,12 +165,16 @@ $(foreach level,$(LEVELS),$(eval $(call pin_order_rule,$(level))))
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/signoff $(HANDOFF_DIR)
 
-# small layout pictures for the README and runs/, drawn from the placed DEF with the power straps hidden
-readme-pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png)
+# small layout pictures for the README and runs/, drawn from the placed and the final DEF with the power straps hidden
+readme-pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png)
 
-runs/pictures/%_place.png: build/%/3_place.def
+define picture_rule
+runs/pictures/%_$(1).png: build/%/$(2).def
 	@mkdir -p build/pictures
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< IMAGE=build/pictures/$*_place.png \
-	  HIDE_LAYERS="M7 M8 M9" BLOCK_LEFS="$(if $(filter tejat_qm,$*),build/qm_slice/views/qm_slice.lef)" \
-	  openroad -exit -no_init flow/stages/picture.tcl > build/pictures/$*_place.log 2>&1
-	convert build/pictures/$*_place.png -resize 820x -colors 64 $@
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$$< IMAGE=build/pictures/$$*_$(1).png \
+	  HIDE_LAYERS="M7 M8 M9" BLOCK_LEFS="$$(if $$(filter tejat_qm,$$*),build/qm_slice/views/qm_slice.lef)" \
+	  openroad -exit -no_init flow/stages/picture.tcl > build/pictures/$$*_$(1).log 2>&1
+	convert build/pictures/$$*_$(1).png -resize 820x -colors 64 $$@
+endef
+$(eval $(call picture_rule,place,3_place))
+$(eval $(call picture_rule,final,6_final))

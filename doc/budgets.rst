@@ -39,7 +39,7 @@ Station ports
 The ``m2s_`` and ``s2m_`` buses, the ``cfg_`` bus and the registered core reset run between the slice pins and a
 register in the station under the slice's column. The ``cfg_`` bus passes from station to station, so its last
 register also stands under the column. The longest wire is that of a north-row slice, which reaches the band over
-the slice below it on M7: 199.8 um of slice, an 11.9 um channel and up to about 100 um into the band, about 310 um
+the slice below it on M7: 200.1 um of slice, an 11.9 um channel and up to about 100 um into the band, about 310 um
 in all (Tejat-QM floorplan, section Outline). This is the length of the longest Interlaken wire, so the same 200 ps
 of wire are counted.
 

@@ -131,8 +131,8 @@ First review
      - major
      - The slice is about 266 x 192 um with scan flops counted, and taps in channels under 14 um are placed by
        script. The die is about 826 x 510 um. The floorplan now derives the height from the netlist, which gives a
-       slice of 266.0 x 199.8 um at 61.8% and a die of 822.4 x 522.7 um (run records Slice placement and Top
-       floorplan and placement).
+       slice of 266.0 x 200.1 um at 61.8% and a die of 822.4 x 523.3 um for the frozen RTL (run record First full
+       pass).
      - Covered by ``make check-floorplan-qm_slice`` on the placed slice, which was then routed without a router
        violation (run record Slice routing).
    * - DR-13

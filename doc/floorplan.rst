@@ -23,18 +23,20 @@ whole rows of 0.27 um.
 ================================ ============================================ ==========
 Item                             Derivation                                   Value (um)
 ================================ ============================================ ==========
-Slice                            slice abstract                               266.000 x 199.800
+Slice                            slice abstract                               266.000 x 200.070
 Column pitch                     266 + 12 rounded down to the 0.432 grid      277.776
 Channel between columns          277.776 - 266                                11.776
 Channel between rows             44 rows of 0.27                              11.880
-Row pitch                        199.80 + 11.88                               211.680
+Row pitch                        200.07 + 11.88                               211.950
 Band                             408 rows of 0.27                             110.160
 Core width                       2 x 277.776 + 266, up to whole sites         821.556
 Die width                        core width + 2 x 0.432                       822.420
-Die height                       0.54 + 110.16 + 211.68 + 199.80 + 0.54       522.720
+Die height                       0.54 + 110.16 + 211.95 + 200.07 + 0.54       523.260
 ================================ ============================================ ==========
 
-The die is 822.420 x 522.720 um, a ratio of 1.573 with the long edge south.
+The die is 822.420 x 523.260 um (0.4303 mm2), a ratio of 1.572 with the long edge south. These are the figures of
+the frozen RTL (Tejat-QM specification, section RTL freeze), measured by the floorplan stage of the run at commit
+709f274.
 
 ============ ============================= ============= =============
 Column       x of the column               South row     North row
@@ -44,7 +46,7 @@ Column       x of the column               South row     North row
 2            555.984                       ``u_slice4``  ``u_slice5``
 ============ ============================= ============= =============
 
-The south row stands at y = 110.700 and the north row at y = 322.380.
+The south row stands at y = 110.700 and the north row at y = 322.650.
 
 Band and channels
 ^^^^^^^^^^^^^^^^^
@@ -134,16 +136,15 @@ Slice
 
 The slice ``qm_slice`` is hardened once. Its floorplan is built by ``make floorplan-qm_slice`` from the scripts and
 settings in ``flow/qm_slice/``, and ``make check-floorplan-qm_slice`` holds the placed design to the targets in this
-section. The figures below are those of the first synthesized netlist at ``QUEUES`` = 24 (45,254 cells, 17,433
-registers), which the slice layout runs used. The netlist of commit 3bfd15a (46,209 cells, 17,467 registers) has not
-been laid out yet, and the derived height can change with it until the outline is frozen.
+section. The figures below are those of the frozen RTL of commit c251758 (46,209 cells, 17,467 registers, the same
+netlist as at commit 3bfd15a), measured by the floorplan stage of the run at commit 709f274.
 
 Outline
 ^^^^^^^
 
 The width is set by the north macro row, and the height follows from 62% utilization at the floorplan, counting
 standard cells, macros and taps over the core. The floorplan script derives the height from the netlist every time
-it runs, until the outline is frozen in the settings.
+it runs. With the RTL frozen, the derived height no longer changes.
 
 ================================ ============================================== ==============
 Item                             Derivation                                     Value
@@ -151,16 +152,16 @@ Item                             Derivation                                     
 Core margins                     3 rows south, 1 row north, 4 sites east, west  0.81, 0.27, 0.216 um
 North row                        6 x (2 x 16.72 + 10) + 5 x 0.108, on sites     261.2 um
 Die width                        north row with room to spare, and margins      266.000 um
-Standard cells                   synthesized area, flops at their scan size     9,321 um2
+Standard cells                   synthesized area, flops at their scan size     9,373 um2
 Macros                           12 x 16.72 x 84.0 + 4 x 33.25 x 46.8           23,078 um2
 Taps                             one every 25 um and two end caps a row         about 280 um2
-Core height                      sum / 0.62 / 265.518 um, up to whole rows      736 rows, 198.72 um
-Die height                       core height and margins                        199.800 um
+Core height                      sum / 0.62 / 265.518 um, up to whole rows      737 rows, 198.99 um
+Die height                       core height and margins                        200.070 um
 ================================ ============================================== ==============
 
-The outline is 266.000 x 199.800 um, and the floorplan comes out at 61.8%. The first estimate of 192 um (Tejat-QM
+The outline is 266.000 x 200.070 um, and the floorplan comes out at 61.84%. The first estimate of 192 um (Tejat-QM
 specification, section Slice outline) took 62% of the die, with no margins and no taps, before the RTL existed. A scan flop (``SDFHx1``, 0.3645 um2) is 0.0729 um2
-larger than the flop it replaces, which adds 1,271 um2 for 17,433 flops.
+larger than the flop it replaces, which adds 1,273 um2 for 17,467 flops.
 
 Macros
 ^^^^^^

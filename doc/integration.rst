@@ -1,8 +1,8 @@
 Tejat-QM integration notes
 ==========================
 
-Tejat-QM is delivered to chip integration as one hard block of 822.4 x 522.7 um in ASAP7, with its long edge to
-the south (run record Top floorplan and placement). It contains six copies of the hardened slice ``qm_slice`` and
+Tejat-QM is delivered to chip integration as one hard block of 822.4 x 523.3 um in ASAP7, with its long edge to
+the south (run record First full pass). It contains six copies of the hardened slice ``qm_slice`` and
 the top logic ``tejat_qm``. All data pins
 are on the south edge, facing the six Interlaken controllers and the two CXL controllers. Clocks, resets, the
 register port and scan are on the west edge. The north and east edges have no pins. The block uses all metal

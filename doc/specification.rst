@@ -245,7 +245,7 @@ gather buffer collects eight freed pointers before it writes them back.
 Floorplan
 ---------
 
-The die is 822.4 x 522.7 um, with its long edge to the south (run record Top floorplan and placement). The six
+The die is 822.4 x 523.3 um, with its long edge to the south (run record First full pass). The six
 slices stand in two rows of three, all in orientation R0, above a band of top logic 110 um tall that runs the full
 width of the die along the south edge. Column c holds slice 2c in the south row and slice 2c+1 in the north row.
 The channels between slices are just under 12 um wide.
@@ -314,8 +314,8 @@ measured yet.
 ================================ ========================= ===============================
 Item                             Value                     Derived in
 ================================ ========================= ===============================
-Slice outline                    266.0 x 199.8 um          `Slice outline`_
-Die outline                      822.4 x 522.7 um          `Slice outline`_
+Slice outline                    266.0 x 200.1 um          `Slice outline`_
+Die outline                      822.4 x 523.3 um          `Slice outline`_
 Band height                      110 um                    `Band height`_
 IR drop, slice and top           0.5% and 2.5% of 0.63 V   `IR drop`_
 Interlaken budget at slice port  690 ps                    `Interlaken budget`_
@@ -350,12 +350,20 @@ Left for the other cells and taps                       4,342
 A slice of 258 um, as first planned, left only 6,994 um2 for cells. That estimate gave a slice of 266 x 192 um and
 a die of about 826 x 510 um.
 
-The floorplan now derives the slice height from the synthesized netlist each time it runs, until the outline is
-frozen. The slice layout runs used the first netlist at ``QUEUES`` = 24 (45,254 cells), which gives 266.0 x
-199.8 um at 61.8% (run record Slice placement). The netlist of commit 3bfd15a is about 2% larger and has not been
-laid out yet. Three columns with channels of 11.8 um, two rows with a channel of 11.9 um and
-a band of 110.2 um then make a die of 822.4 x 522.7 um, a ratio of 1.57 (run record Top floorplan and placement).
-The derivation, to the row and the site, is in the Tejat-QM floorplan (section Outline).
+The floorplan derives the slice height from the synthesized netlist. The RTL is frozen at commit c251758 (see
+`RTL freeze`_), whose slice netlist (46,209 cells) gives 737 rows and an outline of 266.000 x 200.070 um at 61.84%
+starting utilization. Three columns with channels of 11.8 um, two rows with a channel of 11.9 um and a band of
+110.2 um then make a die of 822.420 x 523.260 um, a ratio of 1.57 and an area of 0.4303 mm2. Both outlines were
+measured by the floorplan stages of the layout run at commit 709f274 (run record First full pass). The derivation,
+to the row and the site, is in the Tejat-QM floorplan (section Outline).
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL of both levels is frozen at commit c251758. Its last change starts the design's checks at the first reset
+and leaves the logic as it was, so both levels synthesize to the same netlists as at commit 3bfd15a. From then on an
+RTL change needs a reason from a report, a review or a failing test, given in its commit message. Changes to the
+testbench, the constraints and the layout scripts go on.
 
 Band height
 ^^^^^^^^^^^
