@@ -128,7 +128,8 @@ Each rail has its own square bump array with a pitch of 40 um, and the two array
 y. The die holds 41 x 26 sites from (11.21, 11.36), of which 273 are VDD and 260 are VSS. Three M9 straps run under
 each column of pads, at -6, 0 and +6 um from the pad's centre, and three M8 straps under each row. The sign-off IR
 check feeds each rail at three points on every strap under each of its 16 um pads, 2,457 points for VDD and 2,340
-for VSS. ``flow/tejat_qm/bumps.py`` writes them from the floorplan into ``build/tejat_qm/bumps.toml``. The top's
+for VSS. ``make bumps-tejat_qm`` writes them from the floorplan into ``signoff/tejat_qm.bumps.toml``, which the
+top's sign-off configuration includes. The top's
 share of the IR drop is 2.5% of the supply.
 
 Slice

@@ -158,11 +158,10 @@ test-check-floorplan:
 # bump feed points of the top for the IR check
 SLICE_VIEWS ?= $(BUILD_DIR)/qm_slice/views
 
-$(BUILD_DIR)/tejat_qm/bumps.toml: $(BUILD_DIR)/tejat_qm/2_floorplan.odb $(FLOW_DIR)/tejat_qm/bumps.py
+# The points are committed in signoff/, which sign-off reads: run this after a change of the top's floorplan.
+bumps-tejat_qm: $(BUILD_DIR)/tejat_qm/2_floorplan.odb $(FLOW_DIR)/tejat_qm/bumps.py
 	$(PYTHON) $(FLOW_DIR)/tejat_qm/bumps.py --def $(BUILD_DIR)/tejat_qm/2_floorplan.def \
-	  --sites $(BUILD_DIR)/tejat_qm/bump_sites.txt --out $@
-
-bumps-tejat_qm: $(BUILD_DIR)/tejat_qm/bumps.toml ;
+	  --sites $(BUILD_DIR)/tejat_qm/bump_sites.txt --out signoff/tejat_qm.bumps.toml
 
 # routing demand of the top by region, from the guides of the placement's global route
 congestion-tejat_qm: $(BUILD_DIR)/tejat_qm/3_place.odb
