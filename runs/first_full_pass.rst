@@ -1,0 +1,54 @@
+First full pass
+===============
+
+This run took both levels of the frozen RTL through every stage to GDS and through a whole sign-off run each. The
+layout figures come from the flow at commit 709f274 to 77d4b8c (the stages that changed in between reran), and the
+sign-off runs from commit 77d4b8c.
+
+Routing and the ECO stage
+-------------------------
+
+The routing stage now saves its database before extraction, which drops the router's patches, and a new stage
+(``6_final``) makes a timing ECO on the routed database. It takes hold buffers off failing setup paths where the
+endpoint keeps 5 ps of hold without them, repairs setup and hold on the extracted wires, legalizes only new and
+resized cells and reroutes their nets. The GDS, the timing views, the hand-off views and sign-off read ``6_final``.
+
+At the slice, the routed setup miss of -11.1 ps sat at the Interlaken RX pin registers, behind seven or eight hold
+buffers each:
+
+.. code-block:: text
+
+   hold10758/Y (BUFx2_ASAP7_75t_SL) ... hold15524/Y (BUFx3_ASAP7_75t_SL)
+   u_segmenter.pin_beat[137]$_DFF_P_/D      1195.79 arrival   1184.70 required   -11.09 slack (VIOLATED)
+
+At FF the same endpoint had 19.9 ps of hold slack, because routing moved the clock of the pin registers from where
+the hold repair before routing had seen it. The ECO took 46 of those buffers off.
+
+The new slice views changed the top's timing. Its placement went from +59.4 ps to -72.3 ps and its routing from
+-11.0 ps to -40.5 ps, again on paths behind hold buffers. The ECO took 549 of them off. A first trial of the ECO on
+the top, with the hold repair's padding of endpoints that already meet hold, added 8,907 buffers, rerouted 13,600
+nets and ended at -11.6 ps setup and -8.9 ps hold, so the top's ECO repairs hold just under zero margin.
+
+============================= ======== ======== ======== ========= ========== ====== ===========
+Run                           Level    WNS (ps) TNS (ns) Hold (ps) Overflow   DRC    Utilization
+============================= ======== ======== ======== ========= ========== ====== ===========
+Placement                     slice    +43.8    0        -11.0     --         --     62.7%
+Clock tree                    slice    -4.1     -0.01    -0.0      --         --     63.8%
+Routing                       slice    -11.1    -0.37    +4.5      543        0      64.2%
+ECO                           slice    +0.0     0        +2.8      --         0      64.2%
+Placement                     top      -72.3    -1.93    -9.5      --         --     77.0%
+Clock tree                    top      -10.6    -0.02    +0.1      --         --     77.2%
+Routing                       top      -40.5    -1.25    -5.7      524        0      77.7%
+ECO                           top      +6.2     0        +3.6      --         0      77.7%
+============================= ======== ======== ======== ========= ========== ====== ===========
+
+Setup is at SS and hold at FF, both with the flow's extraction and both corners in one session. The slice ECO's
+setup slack is +0.005 ps.
+
+GDS
+---
+
+``scripts/def2gds.py`` merges the cells' layouts, and at the top the slice's GDS, into the final DEF with the
+platform's layer map, and fails on any cell without a layout but the two SRAM models, which stay empty. The slice's
+GDS takes about 90 s and the top's about 3 minutes. The file has no dates, so a rebuild of the same database gives
+the same bytes.
