@@ -9,24 +9,24 @@ branches at each level. The same runs also judge the mutants drawn from the RTL.
 Figures
 -------
 
-The figures below come from runs on 21 December 2026, on the RTL of commit 8171fab and the testbench with the
-cases described under `Answers`_. You can repeat each with the command in its row, from the project's root.
+The figures below come from runs on 21 December 2026, on the frozen RTL (commit c251758) and the testbench with
+the cases described under `Answers`_. You can repeat each with the command in its row, from the project's root.
 
 ========= ===================== ===================== ==========================================================
 Level     Lines                 Branches              Run
 ========= ===================== ===================== ==========================================================
-Top       1,233 of 1,237        535 of 538            ``signoff run signoff/tejat_qm.toml --only coverage``
-          (99.7%)               (99.4%)
-Slice     904 of 908 (99.6%)    421 of 424 (99.3%)    ``signoff run signoff/qm_slice.toml --only coverage``
+Top       1,269 of 1,273        553 of 556            ``signoff run signoff/tejat_qm.toml --only
+          (99.7%)               (99.5%)               lock,design,bench,coverage,mutants``
+Slice     928 of 932 (99.6%)    433 of 436 (99.3%)    ``signoff run signoff/qm_slice.toml --only coverage``
 ========= ===================== ===================== ==========================================================
 
-With the exclusions given under `Exclusions`_, the same runs reach 1,232 of 1,232 lines and 532 of 532 branches at
-the top, and 903 of 903 lines and 418 of 418 branches in the slice.
+With the exclusions given under `Exclusions`_, the same runs reach 1,268 of 1,268 lines and 550 of 550 branches at
+the top, and 927 of 927 lines and 430 of 430 branches in the slice.
 
-The testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at the top, in the same check
-run on the same day, and the slice's figures above. It never wrote ``NDR_OPCODE``. It reached the branch that
-sends a cut slice access back to pending once, by chance, and the new cases moved the timing of the ``resets``
-run so that it no longer did. That reset is therefore now stepped through the access.
+On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
+the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
+cut slice access back to pending once, by chance, and the new cases moved the timing of the ``resets`` run so that
+it no longer did. That reset is therefore now stepped through the access.
 
 Answers
 -------
@@ -93,7 +93,8 @@ Mutants
 -------
 
 The same runs judge 30 mutants drawn over all modules (at least 26 must be caught) and 20 more in control logic (at
-least 14). At the slice level, the mutants sit in ``u_slice0``, so every case that is to catch them runs on slice 0.
+least 14). The figures below are from the frozen RTL. At the slice level, the mutants sit in ``u_slice0``, so every
+case that is to catch them runs on slice 0.
 
 ========= ================= ================= ===============================================================
 Level     All modules       Control logic     Run
@@ -104,9 +105,9 @@ Top       26 of 30          18 of 20          ``signoff run signoff/tejat_qm.tom
                                               lock,design,bench,coverage,mutants``
 ========= ================= ================= ===============================================================
 
-With the testbench of commit b2a8430, the slice's check caught 25 of 30 (``signoff run signoff/qm_slice.toml
---only mutants``, the same day). The four cases on slice 0 below catch four of the five that survived then, and
-two of the control mutants.
+On the RTL before the freeze, the testbench of commit b2a8430 caught 25 of 30 in the slice's check (``signoff run
+signoff/qm_slice.toml --only mutants``, the same day). The four cases on slice 0 below catch four of the five that
+survived then, and two of the control mutants.
 
 .. list-table::
    :header-rows: 1

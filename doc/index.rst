@@ -20,4 +20,9 @@ Document                                                        Contents
 `Tejat-QM design review <design_review.rst>`_                   Review findings with their fixes and checks
 `Tejat-QM integration notes <integration.rst>`_                 Hand-off views, pin order, controller, clock, reset,
                                                                 power and scan requirements for chip integration
+`Tejat-QM testbench coverage <coverage.rst>`_                   Coverage of lines and branches, the points that no
+                                                                run reaches and why, and the mutants
+`Tejat-QM flat timing and register stages <flat_timing.rst>`_   Flat timing across both levels, the slice port
+                                                                budgets in place, skew, register stages and head
+                                                                advance
 =============================================================== ===================================================

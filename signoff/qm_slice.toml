@@ -40,6 +40,17 @@ what = "unread_input"
 names = ["s2m_ndr_tag[0]", "s2m_ndr_tag[1]", "s2m_ndr_tag[2]", "s2m_ndr_tag[10]", "s2m_ndr_tag[11]", "s2m_drs_tag[7]", "s2m_drs_tag[8]", "s2m_drs_tag[9]", "s2m_drs_tag[10]", "s2m_drs_tag[11]"]
 reason = "a write completion is matched by its write-tracker entry (tag bits 9 to 3) and a read by its reorder slot (bits 6 to 0), with bit 12 telling them apart; the other bits of the slice's own tag come back as the slice sent them and are not needed"
 
+# lines and branches that no run of the testbench can reach (Tejat-QM testbench coverage)
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_n_out = test_mode ? rst_n_in : assert_last;"]
+reason = "test_mode is 1 only in shift, which the testbench does not run; the scan shift simulation holds it at 1"
+
+[[coverage.exclude]]
+module = "queue_table"
+text = ["a1_need_link && a2_need_link) begin", "a3_need_link && a1_valid && a1_pop) begin"]
+reason = "guards of two assertions on a pop in A1 beside a pop in A2 or A3; the dequeue engine leaves at least four cycles between pops, so neither guard can hold"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
