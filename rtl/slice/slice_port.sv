@@ -266,11 +266,18 @@ module slice_port
   assign drs_valid = drs_valid_held && init_done && drs_tag_held[SLICE_TAG_W-1];
   assign drs_slot = drs_tag_held[ROB_SLOT_W-1:0];
 
-  // Start the checks at the first reset, because the state before it is arbitrary.
-  logic reset_seen = 1'b0;
+  // Start the checks after the first reset of four cycles, because the state before it is arbitrary, and a reset
+  // that arrives through registers can first show a short pulse of their starting values.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end

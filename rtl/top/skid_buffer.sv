@@ -86,11 +86,18 @@ module skid_buffer #(
 
   // buffer checks
 
-  // Start the checks at the first reset, because the state before it is arbitrary.
-  logic reset_seen = 1'b0;
+  // Start the checks after the first reset of four cycles, because the state before it is arbitrary, and a reset
+  // that arrives through registers can first show a short pulse of their starting values.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end
