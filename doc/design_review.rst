@@ -9,8 +9,7 @@ review, and their findings are added here.
 
 The last column names the testbench run (its ``+test=`` plusarg, run with ``+seed=1``) or the check that covers each
 case. The testbench has four runs, described in Testbench runs, and each holds several of the cases below. All four
-pass in the simulator used by sign-off at commit 4e86926, and every other check named as covering a case passes too.
-A check marked *planned* has not been run.
+pass in the simulator used by sign-off at commit 7a7c580. A check that still fails names its row in the pending list.
 
 First review
 ------------
@@ -122,8 +121,10 @@ First review
      - major
      - The Interlaken budget at a slice port is 690 ps (360 outside, 200 top wire, 120 skew, 10 derate), with the
        port registers at the slice pins and about 190 ps inside.
-     - *planned:* flat timing across both levels with extracted parasitics, on Interlaken paths in all six placed
-       contexts.
+     - ``make flat-timing`` times both levels flat with extracted parasitics, one corner and mode a session, and
+       measures the time outside each of the six slice copies (run record First full pass, 77d4b8c). The
+       Interlaken paths take at most 611.0 ps of their 690 ps, and the skew between slice port and top registers
+       is at most 62.3 ps. The station paths overrun their 450 ps (``flat-station-budget`` in the pending list).
    * - DR-12
      - Twelve 16.72 um macros in six facing pairs with 5 um of hold-buffer room at each pin edge need 260.6 um, more
        than the 258 um slice. At 62% that slice also left 6,994 um2 for cells, of which the scan flops alone take
@@ -142,16 +143,16 @@ First review
      - major
      - Each rail has its own 40 um bump array, fed as straps under the bump pads. The split is 0.5% in the slice and
        2.5% in the top.
-     - *planned:* the sign-off IR check at both levels, with the bumps as sources at the top. The flow's own
-       analysis of the placed top, with each slice as one point load, is an estimate only (run record Top
-       floorplan and placement).
+     - Sign-off's IR check at both levels, with the bump points on the M9 straps as sources at the top (run record
+       First full pass): the top drops 1.51% on VDD and 2.10% on VSS, within its 2.5%; the slice drops 0.84%,
+       over its 0.5% (``qm_slice:ir`` in the pending list).
    * - DR-14
      - The slice bus is about 1,404 bits before ``cfg_`` and scan, not 1,200, and about 2,440 lane wires fill 95%
        of M4 and M6 in a 100 um band after straps and the router's derating.
      - minor
      - The band is about 110 um tall, and the slice abstract carries about 1,500 pins.
-     - *planned:* the top's detailed route. The global route of the placed top ends with an overflow of 1 track
-       (run record Top floorplan and placement, run 11).
+     - The top's detailed route ends with no router violation, and sign-off's routing check passes (run record
+       First full pass).
 
 Second review
 -------------
@@ -184,7 +185,9 @@ A second review of the plan, made the same way, found six more cases. The answer
      - The reset synchronizers resample the assertion as well as the release. Each ready is a register and is
        lowered at least one cycle before the logic behind it is reset.
      - Covered by ``resets``, with each reset at a random phase, and by the four-state reset check
-       (``make xcheck-rtl``, from X and from random values). *planned:* the sign-off crossing check.
+       (``make xcheck-rtl``, from X and from random values). Sign-off's crossing check passes at the slice and
+       fails at the top on a path that synthesis left through the reset's test bypass
+       (``tejat_qm:crossings:reset/rst_n`` in the pending list).
    * - DR-17
      - An advance onto a queue's tail, with no append in flight, reads the tail's link entry, which has not been
        written. After a core reset the entry can hold anything, including an uncorrectable code that stops the
@@ -216,4 +219,6 @@ A second review of the plan, made the same way, found six more cases. The answer
      - The budgets count from the mean clock arrival at the port registers, which the sign-off requires.
        Integration must clock the controllers in phase with that arrival at both corners. The integration notes
        give the required match, and the hand-off constraints carry it.
-     - *planned:* the sign-off port budget and skew check at the top, and the hand-off SDC of each corner.
+     - ``make views`` writes the top's hand-off ``func`` SDC once for each corner, with virtual controller clocks
+       whose latency is the mean arrival (783.7 ps at SS, 603.0 ps at TT and 500.1 ps at FF in the run of
+       77d4b8c). Sign-off's clocks check judges the port registers' arrivals against that mean.

@@ -365,6 +365,15 @@ and leaves the logic as it was, so both levels synthesize to the same netlists a
 RTL change needs a reason from a report, a review or a failing test, given in its commit message. Changes to the
 testbench, the constraints and the layout scripts go on.
 
+============ ===================================================================================================
+Commit       Change after the freeze, and the report line that called for it
+============ ===================================================================================================
+2f0014b      The design's checks start after four cycles of reset in a row. Sign-off's gate-level runs of the top
+             failed from random starts two cycles in (``slice_port.sv:281: Assertion failed in
+             tb_tejat_qm.dut.u_u_slice0.u_slice_port``), from a reset pulse made of the starting values of the
+             registers that the reset passes through. The logic and both netlists are unchanged.
+============ ===================================================================================================
+
 Band height
 ^^^^^^^^^^^
 

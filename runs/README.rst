@@ -44,6 +44,12 @@ Top, cells put on rows                   top      route        -10.8    -0.02   
 Top, cells on rows, new slice views      top      placement    +59.4    0        -9.5      2          --     77.1%       Top legalization under the slices
 Top, cells on rows, new slice views      top      clock tree   -27.4    -0.10    +0.0      --         --     77.3%       Top legalization under the slices
 Top, cells on rows, new slice views      top      route        -11.0    -0.04    -6.6      355        0      77.6%       Top legalization under the slices
+First full pass, routing                 slice    route        -11.1    -0.37    +4.5      543        0      64.2%       First full pass
+First full pass, ECO                     slice    ECO          +0.0     0        +2.8      --         0      64.2%       First full pass
+First full pass, placement               top      placement    -72.3    -1.93    -9.5      --         --     77.0%       First full pass
+First full pass, clock tree              top      clock tree   -10.6    -0.02    +0.1      --         --     77.2%       First full pass
+First full pass, routing                 top      route        -40.5    -1.25    -5.7      524        0      77.7%       First full pass
+First full pass, ECO                     top      ECO          +6.2     0        +3.6      --         0      77.7%       First full pass
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash

@@ -52,3 +52,52 @@ GDS
 platform's layer map, and fails on any cell without a layout but the two SRAM models, which stay empty. The slice's
 GDS takes about 90 s and the top's about 3 minutes. The file has no dates, so a rebuild of the same database gives
 the same bytes.
+
+Sign-off
+--------
+
+Each level had one whole sign-off run on commit 77d4b8c, the slice first and the top beside it, from a checkout of
+its own (so the lock check read no locked folder there; CI runs it in the project). The first slice run, on
+ba1b7cf, was stopped after its gate-level runs had all failed at time 0 on the design's own checks, which started
+from a synchronized reset whose registers start arbitrary:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 8 items passed
+         fail synth/test=workload,seed=1: fails from seed2, seed3, ones: skid_buffer.sv:96: Assertion failed in
+         tb_tejat_qm.dut.u_cxl_port0.u_drs_skid: skid buffer read pointer copies disagree
+
+That run also found 29 unread inputs, now listed with their reasons, and the IR drop of 0.84%. Commit c251758 made
+the checks wait for a reset, and the bench assert its resets with an edge; the top's run of 77d4b8c then failed at
+cycle 0 on M2S messages judged before the first reset had acted, and two cycles in on a reset pulse made of the
+starting values of the reset's own registers. Commits 0174dbe and 2f0014b mended both, and sign-off's gate-level
+check then passed at both levels (``--only gatesim``, 8 of 8 items each, on 2f0014b).
+
+============ ================================= =================================================================
+Check        Slice (77d4b8c)                   Top (77d4b8c)
+============ ================================= =================================================================
+placement    PASS                              PASS
+size         PASS                              PASS
+structure    PASS (29 unread inputs listed)    PASS (2 unread inputs listed)
+grid         PASS                              PASS
+design       PASS                              PASS
+crossings    PASS                              FAIL: reset/rst_n, through the merged test bypass
+equiv        PASS                              PASS
+rtl          PASS                              PASS
+lvs          PASS                              PASS
+coverage     PASS                              PASS
+parasitics   PASS                              PASS
+corners      PASS                              PASS
+bench        PASS                              PASS
+macros       PASS                              PASS
+power        PASS                              PASS
+routing      PASS                              PASS
+ir           FAIL: 0.84% against 0.5%          PASS: 1.51% VDD, 2.10% VSS against 2.5%
+electrical   FAIL: 3 ports without a buffer    FAIL: slew up to 1.09 ns on 507 pins, 283 ports without a buffer
+slack        FAIL: hold -5.1 ps at FF          FAIL: setup -35.6 ps at SS, hold -2.3 ps at FF
+gatesim      PASS                              FAIL at 77d4b8c, PASS at 2f0014b
+clocks       PASS                              PASS
+sdc          PASS                              PASS
+constrained  PASS                              PASS
+exceptions   PASS                              PASS (the scan multicycle paths rest on the equivalence proof)
+============ ================================= =================================================================
