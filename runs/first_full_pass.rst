@@ -100,4 +100,16 @@ clocks       PASS                              PASS
 sdc          PASS                              PASS
 constrained  PASS                              PASS
 exceptions   PASS                              PASS (the scan multicycle paths rest on the equivalence proof)
+drc          PASS (108 of 540 windows)         not finished (16 of 880 windows in the first 25 minutes)
+mutants      OPEN: 25 of 30, bench of 77d4b8c  not reported before the record was written
+levels       N/A                               not reported (the slice's run fails, so it cannot pass)
+record       ERROR: no runs/signoff.csv        not reported (runs/signoff.csv has no row for it either)
 ============ ================================= =================================================================
+
+The slice's verdict is SIGNOFF FAIL, on ir, slack, electrical and record, with mutants open. The new bench cases of
+7a7c580 then took the slice's mutants to 29 of 30 and kept the top's at 26 of 30, with coverage at 100% of the
+points left after the three exclusions at both levels (``--only lock,design,bench,coverage,mutants`` on 93c5813,
+where the design's checks start after four cycles of reset).
+
+The top's run was still in its DRC when this record was written, and no verdict line was printed; the table gives
+every check that had reported. Its DRC needs a run of its own.
