@@ -101,7 +101,7 @@ sdc          PASS                              PASS
 constrained  PASS                              PASS
 exceptions   PASS                              PASS (the scan multicycle paths rest on the equivalence proof)
 drc          PASS (108 of 540 windows)         not finished (16 of 880 windows in the first 25 minutes)
-mutants      OPEN: 25 of 30, bench of 77d4b8c  not reported before the record was written
+mutants      OPEN: 25 of 30, bench of 77d4b8c  not reported before the run was stopped
 levels       N/A                               not reported (the slice's run fails, so it cannot pass)
 record       ERROR: no runs/signoff.csv        not reported (runs/signoff.csv has no row for it either)
 ============ ================================= =================================================================
@@ -111,5 +111,6 @@ The slice's verdict is SIGNOFF FAIL, on ir, slack, electrical and record, with m
 points left after the three exclusions at both levels (``--only lock,design,bench,coverage,mutants`` on 93c5813,
 where the design's checks start after four cycles of reset).
 
-The top's run was still in its DRC when this record was written, and no verdict line was printed; the table gives
-every check that had reported. Its DRC needs a run of its own.
+The top's run was stopped after 5,515 s, still in its DRC and mutants, so that CI could run on the machine; it
+printed no verdict, and the table gives every check that had reported. Its DRC needs a run of its own, and its
+mutants passed on 93c5813 as given above.
