@@ -14,10 +14,10 @@ clock and power it, and connect its controllers.
 Hand-off views
 --------------
 
-Every view is built by ``make views`` from the routed databases of the slice and the top. The Liberty figures rest on
-SRAM timing views that exist only at the typical corner, and are estimates in that respect. The slice has been
-routed and the top placed, but the top has not been routed yet (run records Slice routing and Top floorplan and
-placement), so the top's GDS, LEF, Liberty, SPEF and as-built pin order do not exist yet.
+Every view is built by ``make views`` into ``build/handoff/`` from the final databases of the slice and the top,
+after their routing and timing ECO (run record First full pass). A view that is missing stops the target. The
+Liberty figures rest on SRAM timing views that exist only at the typical corner, and are estimates in that respect.
+The block is not signed off yet: the README lists what is open.
 
 ====================== ================================================================================
 View                   Contents

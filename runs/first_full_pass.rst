@@ -102,8 +102,8 @@ constrained  PASS                              PASS
 exceptions   PASS                              PASS (the scan multicycle paths rest on the equivalence proof)
 drc          PASS (108 of 540 windows)         not finished (16 of 880 windows in the first 25 minutes)
 mutants      OPEN: 25 of 30, bench of 77d4b8c  not reported before the run was stopped
-levels       N/A                               not reported (the slice's run fails, so it cannot pass)
-record       ERROR: no runs/signoff.csv        not reported (runs/signoff.csv has no row for it either)
+levels       N/A                               OPEN on 7e14602: the slice's run says FAIL
+record       ERROR: no runs/signoff.csv        OPEN on 7e14602: no runs/signoff.csv
 ============ ================================= =================================================================
 
 The slice's verdict is SIGNOFF FAIL, on ir, slack, electrical and record, with mutants open. The new bench cases of
