@@ -306,10 +306,10 @@ are given in the Tejat-QM integration notes (section Clock).
 Sizes and margins
 -----------------
 
-The outlines are those of the current floorplan. The other figures are planned values, and the figures measured on
-placed and routed designs are recorded with the runs that made them. Flat timing across both levels, the IR
-analysis and the sign-off of the layout have not been run, so the skew, the port budgets and the IR shares are not
-measured yet.
+The outlines are those of the frozen RTL's floorplan. The other figures are planned values, and the figures measured
+on placed and routed designs are recorded with the runs that made them. The first full pass (run record First full
+pass) measured the skew at 62.3 ps, the Interlaken time outside the slice at 611.0 ps, the station time outside the
+slice at up to 628.2 ps, over its 450 ps, and the IR drop at 0.84% in the slice and 2.10% in the top.
 
 ================================ ========================= ===============================
 Item                             Value                     Derived in
