@@ -114,3 +114,22 @@ where the design's checks start after four cycles of reset).
 The top's run was stopped after 5,515 s, still in its DRC and mutants, so that CI could run on the machine; it
 printed no verdict, and the table gives every check that had reported. Its DRC needs a run of its own, and its
 mutants passed on 93c5813 as given above.
+
+Trials that were not kept
+-------------------------
+
+A buffer on every input port that meets logic, added in the ECO before the hold buffers come off, fixed the slice's
+three unbuffered ports but left setup at -9.5 ps (TNS -0.02 ns): ``tx_ready`` feeds the reorder buffer's output
+clock gate enable through one gate, and that gate is clocked 70 ps before the mean arrival. The ECO was kept without
+it, and the ports stand in the pending list.
+
+Next
+----
+
+* Let repair buffer the top's crossing nets, which are now ``dont_touch`` behind their crossing buffers.
+* Keep the reset synchronizer's test bypass a gate of its own through synthesis, so that ``test_mode`` blocks
+  ``rst_n`` in ``func``.
+* Build the clock branch of the slice's RX pin registers nearer the mean arrival at both corners.
+* Feed the rows in the north macro row's channels of the slice from more straps.
+* Time the station paths against their 450 ps at the top.
+* Run the top's DRC on its own, and record the figures with ``--record`` once a whole run is to be held.
