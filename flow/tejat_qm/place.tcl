@@ -11,9 +11,18 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 global_placement -density $place_density
 source $stages/scan_stitch.tcl
 
+# Give each port that switches a buffer of its own, ahead of the port registers, which are found through it. Without
+# them 283 ports met logic directly, mostly the CXL S2M inputs (sign-off electrical check of the first full pass).
+buffer_ports -inputs -outputs
+
 # anchor the port and station registers, then the crossings
 source $stages/port_registers.tcl
 source [file join [file dirname [info script]] port_registers.tcl]
+
+# Give each crossing buffer that a tie cell drives a tie of its own beside it. In a trial without this, one TIELO
+# drove the cfg_addr[1:0] crossings of all three north-row slices over 550 um of band, with 2.1 ns of slew at
+# crossing_2985/A, since repair leaves a constant net as it is.
+repair_tie_fanout -dont_touch_loads -separation 0.5
 global_placement -timing_driven -density $place_density -incremental
 foreach flop $placed {
   $flop setPlacementStatus PLACED
@@ -51,6 +60,18 @@ puts "place: $moved cells moved from between the rows onto the nearest row"
 detailed_placement
 optimize_mirroring
 check_placement
+
+# Hold the crossing and landing buffers where placement put them. The legalization after the clock tree's repair
+# moved landing buffers up to 95 um along the band (median 25 um), and each moved one drew its crossing wire that far
+# along M6, which took its slew to 441 ps.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match crossing_* [$inst getName]] || [string match landing_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "place: $held crossing and landing buffers held in place"
 
 # reports
 source $stages/reports.tcl
