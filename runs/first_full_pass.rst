@@ -115,6 +115,52 @@ The top's run was stopped after 5,515 s, still in its DRC and mutants, so that C
 printed no verdict, and the table gives every check that had reported. Its DRC needs a run of its own, and its
 mutants passed on 93c5813 as given above.
 
+The top's whole run
+-------------------
+
+The top had a whole run of its own on commit c9c7afa (``signoff run signoff/tejat_qm.toml -j 11 --record``, from a
+checkout beside the project so that the lock check read the locked folder), on the layout of 77d4b8c, which no
+commit in between had changed. It took 7,391 s, most of it in the DRC of 880 windows, and ended::
+
+    SIGNOFF FAIL tejat_qm (not signed off): 23 passed; failed: ir, drc, record; open: crossings, slack,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, size, structure, design, bench, equiv, coverage, placement, rtl, gatesim, grid, parasitics, corners, macros,
+power, mutants (26 of 30), lvs, routing, exceptions, clocks, constrained, sdc and goals passed. The failures:
+
+* drc: the deck found nothing beyond the rules that stock blocks break (421,227 such markers, not judged); the check
+  failed only because the pending list still held a row for it, which is now gone::
+
+      FAIL  drc          3 of 4 items passed, 7391 s
+            fail pending/*: nothing fails under the pending row tejat_qm:drc: remove the row
+            note: the deck ran on 880 of the die's 4399 windows; --seed draws others
+
+* record: the run wrote its 25 figures to ``runs/signoff.csv`` and failed on the pending row that said there were
+  none, now replaced.
+* ir, 6.58% on VDD and 6.68% on VSS against 2.5%::
+
+      FAIL  ir           0 of 2 items passed, 2348 s
+            fail drop/VDD: 6.581 % (at most 2.5), 46.1 mV at u_slice1 (133.407, 421.557)
+            fail drop/VSS: 6.6781 % (at most 2.5), 46.7 mV at u_slice4 (688.959, 209.223)
+
+  The six worst nodes are the six slices, each at its centre. The check gives each slice the power of the slice's
+  own run, 123.2 mW, on that one node; its own current file shows all of the 176 mA coming in over the 444
+  M6-to-M7 via stacks on the slice and running along the slice's M6 supply pins to the centre. In the layout the
+  slice's own grid takes it from those pins over the whole slice, and the slice's run judges that part (0.84%). The
+  worst of the top's own cells reads 1.51% on VDD and 2.10% on VSS, the figures that the stopped run of 77d4b8c gave
+  for the whole top; why the slices did not count in that run was not traced. The row ``tejat_qm:ir`` holds this as
+  a fault of the check, and no own check of the drop at the slice pins stands in yet.
+
+Open, each with its row: crossings (the core reset's test bypass, as before), electrical (slew on 507 pins up to
+1.09 ns and 283 ports without a buffer, as before), slack (setup -35.6 ps at SS, hold -2.3 ps at FF, as before) and
+levels, which reads the slice's report of 77d4b8c as older than the slice's RTL::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+          fail qm_slice: build/signoff/qm_slice/report.json says FAIL, but changed since: rtl/slice/allocator.sv,
+          rtl/slice/link_memory.sv, rtl/slice/queue_table.sv, rtl/slice/reorder_buffer.sv, ... and 4 more
+
+The slice's RTL changed at 2f0014b only in the design's own assertions, which synthesis does not read.
+
 Trials that were not kept
 -------------------------
 

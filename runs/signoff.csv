@@ -1,0 +1,26 @@
+name,figure,value
+tejat_qm,bench_cycles,38114
+tejat_qm,bench_cycles_per_cell,5.69
+tejat_qm,bench_min_port_gbps,104.8
+tejat_qm,bench_min_rx_gbps,104.99
+tejat_qm,bench_min_tx_gbps,104.8
+tejat_qm,bench_odd_port_gbps,52.57
+tejat_qm,bench_offered_cycles_per_cell,7.4
+tejat_qm,bench_read_response_cycles,655
+tejat_qm,bench_same_cycle_returns,1750
+tejat_qm,bench_window_end_ns,25374.9
+tejat_qm,bench_window_start_ns,5302.1
+tejat_qm,cell_area_um2,13789.2
+tejat_qm,core_area_um2,262857
+tejat_qm,die_area_um2,430339
+tejat_qm,excepted_endpoints,5060
+tejat_qm,exceptions,20
+tejat_qm,hold_slack_ns,-0.002346
+tejat_qm,max_delays_ns,0.909
+tejat_qm,multicycles,3
+tejat_qm,period_ns,0.909
+tejat_qm,power_mw,782.437
+tejat_qm,setup_slack_ns,-0.035602
+tejat_qm,synth_cells,34300
+tejat_qm,timed_endpoints,72358
+tejat_qm,wire_length_um,4.00752e+06
