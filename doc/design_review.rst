@@ -122,9 +122,10 @@ First review
      - The Interlaken budget at a slice port is 690 ps (360 outside, 200 top wire, 120 skew, 10 derate), with the
        port registers at the slice pins and about 190 ps inside.
      - ``make flat-timing`` times both levels flat with extracted parasitics, one corner and mode a session, and
-       measures the time outside each of the six slice copies (run record First full pass, 77d4b8c). The
-       Interlaken paths take at most 611.0 ps of their 690 ps, and the skew between slice port and top registers
-       is at most 62.3 ps. The station paths overrun their 450 ps (``flat-station-budget`` in the pending list).
+       measures the time outside each of the six slice copies (run record First full pass, 77d4b8c, and run record
+       Top band buffers, 529a046). On 529a046 the Interlaken paths take at most 551.4 ps of their 690 ps, and the skew
+       between slice port and top registers is at most 68.5 ps. The station paths overrun their 450 ps by up to
+       40.9 ps (``flat-station-budget`` in the pending list).
    * - DR-12
      - Twelve 16.72 um macros in six facing pairs with 5 um of hold-buffer room at each pin edge need 260.6 um, more
        than the 258 um slice. At 62% that slice also left 6,994 um2 for cells, of which the scan flops alone take

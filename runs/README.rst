@@ -50,8 +50,19 @@ First full pass, placement               top      placement    -72.3    -1.93   
 First full pass, clock tree              top      clock tree   -10.6    -0.02    +0.1      --         --     77.2%       First full pass
 First full pass, routing                 top      route        -40.5    -1.25    -5.7      524        0      77.7%       First full pass
 First full pass, ECO                     top      ECO          +6.2     0        +3.6      --         0      77.7%       First full pass
+Band 1, landing and port buffers         top      placement    +67.8    0        +0.4      --         --     77.2%       Top band buffers
+Band 1, landing and port buffers         top      clock tree   -10.2    -0.03    +0.2      --         --     77.5%       Top band buffers
+Band 1, landing and port buffers         top      ECO          +12.4    0        +1.1      --         0      77.9%       Top band buffers
+Band 2, own ties, buffers held           top      placement    +94.8    0        +0.6      --         --     77.2%       Top band buffers
+Band 2, own ties, buffers held           top      clock tree   -7.3     -0.02    +0.0      --         --     77.5%       Top band buffers
+Band 2, own ties, buffers held           top      route        +4.6     0        +1.6      353        0      77.6%       Top band buffers
+Band 2, own ties, buffers held           top      ECO          +6.2     0        +1.6      --         0      77.6%       Top band buffers
+Band 3, test_mode crossings              top      ECO          +13.9    0        +0.5      --         0      77.8%       Top band buffers
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash
 stands for a figure that the run did not reach. The top's utilization counts the six slices, and its WNS at
 placement is that of the scan ports, which the top's run record splits from the other paths.
+
+``signoff.csv`` is written by sign-off itself (``signoff run signoff/LEVEL.toml --record``) and holds the figures of
+the last whole run of each level that is to be held; sign-off's record check compares later runs with it.
