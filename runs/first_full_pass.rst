@@ -161,6 +161,20 @@ levels, which reads the slice's report of 77d4b8c as older than the slice's RTL:
 
 The slice's RTL changed at 2f0014b only in the design's own assertions, which synthesis does not read.
 
+The slice's whole run on the frozen RTL
+---------------------------------------
+
+The slice's run of 77d4b8c was older than the slice's RTL of 2f0014b, which the top's levels check reads. The slice
+had a second whole run on commit 3a40cbb (``signoff run signoff/qm_slice.toml -j 10 --record``, same layout, 3,264 s),
+which ended::
+
+    SIGNOFF OPEN qm_slice (not signed off): 24 passed; open: ir, slack, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, goals, faults, record
+
+Lock passed there, mutants caught 29 of 30, DRC passed on 108 of 540 windows, and ir (0.84%), hold at FF (-5.1 ps)
+and the three ports without a buffer stood as before, each under its row. The run wrote 23 figures to
+``runs/signoff.csv``.
+
 Trials that were not kept
 -------------------------
 
@@ -169,13 +183,25 @@ three unbuffered ports but left setup at -9.5 ps (TNS -0.02 ns): ``tx_ready`` fe
 clock gate enable through one gate, and that gate is clocked 70 ps before the mean arrival. The ECO was kept without
 it, and the ports stand in the pending list.
 
+A synthesis trial kept the outputs of the three reset synchronizers of the top as ``dont_touch`` nets, so that no
+logic behind them could take in the test bypass. The netlist still built the core reset's bypass as
+``OA222x2 _41676_`` with the redundant term ``rst_n | assert_last`` beside the two arms, and a copy of it for other
+loads (``_46617_``): synthesis keeps a choice on an asynchronous input free of glitches, and that term is how. The
+trial was not kept; the bypass needs a cell of its own.
+
 Next
 ----
 
-* Let repair buffer the top's crossing nets, which are now ``dont_touch`` behind their crossing buffers.
-* Keep the reset synchronizer's test bypass a gate of its own through synthesis, so that ``test_mode`` blocks
-  ``rst_n`` in ``func``.
+The band's landing and port buffers are done (run record Top band buffers). What is left:
+
+* An own check of the top's IR drop at the slice pins, with each slice's current spread over its pins, to stand in
+  for sign-off's ir check at the top.
+* Give the reset synchronizer's test bypass a cell of its own in the RTL: keeping the synchronizer outputs as
+  ``dont_touch`` nets in synthesis left the same redundant term inside the multiplexer.
+* A buffer tree for ``test_mode`` up to the north-row slices, and crossing wires to the landing buffers that meet
+  320 ps in sign-off's extraction (a wider wire on M7, or the landing nearer).
+* Repair the reset bypass paths that only ``shift`` times.
 * Build the clock branch of the slice's RX pin registers nearer the mean arrival at both corners.
-* Feed the rows in the north macro row's channels of the slice from more straps.
-* Time the station paths against their 450 ps at the top.
-* Run the top's DRC on its own, and record the figures with ``--record`` once a whole run is to be held.
+* Reach the supply rails of the short rows at the top of the slice's north channels from both ends.
+* The station paths against their 450 ps at the top.
+* A whole sign-off run of the top's layout of 529a046, recorded with ``--record``.
