@@ -185,9 +185,9 @@ it, and the ports stand in the pending list.
 
 A synthesis trial kept the outputs of the three reset synchronizers of the top as ``dont_touch`` nets, so that no
 logic behind them could take in the test bypass. The netlist still built the core reset's bypass as
-``OA222x2 _41676_``, whose third term joins ``rst_n`` with the synchronized arm beside the two arms, and a copy for other
-loads (``_46617_``): synthesis keeps a choice on an asynchronous input free of glitches, and that term is how. The
-trial was not kept; the bypass needs a cell of its own.
+``OA222x2 _41676_``, whose third term joins ``rst_n`` with the synchronized arm beside the two arms, and a copy
+for other loads (``_46617_``): synthesis keeps a choice on an asynchronous input free of glitches, and that term is
+how. The trial was not kept; the bypass needs a cell of its own.
 
 Next
 ----
