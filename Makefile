@@ -38,6 +38,7 @@ include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include scripts/flow_gate.mk
 -include scripts/flat.mk
+-include scripts/ir_top.mk
 
 # levels that the flow lays out so far, and its last stage at each
 FLOW_LEVELS ?=

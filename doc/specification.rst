@@ -311,9 +311,9 @@ on placed and routed designs are recorded with the runs that made them. The firs
 pass) measured the skew at 62.3 ps, the Interlaken time outside the slice at 611.0 ps, the station time outside the
 slice at up to 628.2 ps, over its 450 ps, and the IR drop at 0.84% in the slice. The top's layout of 529a046 (run
 record Top band buffers) measured the skew at 68.5 ps, the Interlaken time outside the slice at 551.4 ps and the station
-time at up to 490.9 ps, still over its 450 ps. The top's IR drop from the bumps is not measured yet: sign-off's
-figure of 6.6% rests on each slice's power drawn at one point (``tejat_qm:ir`` in the pending list), and the top's
-own cells read 2.10% there.
+time at up to 490.9 ps, still over its 450 ps. Sign-off's figure for the top's IR drop, 6.6%, rests on each slice's
+power drawn at one point (``tejat_qm:ir`` in the pending list); the project's own check (``make ir-top``) finds the
+top's grid 2.62% down at the north-row slices on VDD, over the top's 2.5%.
 
 ================================ ========================= ===============================
 Item                             Value                     Derived in

@@ -149,7 +149,7 @@ power, mutants (26 of 30), lvs, routing, exceptions, clocks, constrained, sdc an
   slice's own grid takes it from those pins over the whole slice, and the slice's run judges that part (0.84%). The
   worst of the top's own cells reads 1.51% on VDD and 2.10% on VSS, the figures that the stopped run of 77d4b8c gave
   for the whole top; why the slices did not count in that run was not traced. The row ``tejat_qm:ir`` holds this as
-  a fault of the check, and no own check of the drop at the slice pins stands in yet.
+  a fault of the check. The project's own check, ``make ir-top``, stands in for it (see the README).
 
 Open, each with its row: crossings (the core reset's test bypass, as before), electrical (slew on 507 pins up to
 1.09 ns and 283 ports without a buffer, as before), slack (setup -35.6 ps at SS, hold -2.3 ps at FF, as before) and
@@ -194,8 +194,8 @@ Next
 
 The band's landing and port buffers are done (run record Top band buffers). What is left:
 
-* An own check of the top's IR drop at the slice pins, with each slice's current spread over its pins, to stand in
-  for sign-off's ir check at the top.
+* Feed the north-row slices better on VDD: the own IR check (``make ir-top``) reads the top's grid at 2.62% there
+  on VDD and 1.41% at most on VSS.
 * Give the reset synchronizer's test bypass a cell of its own in the RTL: keeping the synchronizer outputs as
   ``dont_touch`` nets in synthesis left the same redundant term inside the multiplexer.
 * A buffer tree for ``test_mode`` up to the north-row slices, and crossing wires to the landing buffers that meet
