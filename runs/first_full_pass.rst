@@ -195,7 +195,10 @@ Next
 The band's landing and port buffers are done (run record Top band buffers). What is left:
 
 * Feed the north-row slices better on VDD: the own IR check (``make ir-top``) reads the top's grid at 2.62% there
-  on VDD and 1.41% at most on VSS.
+  on VDD and 1.41% at most on VSS. The last row of bumps is a VSS row, so VDD's M8 and M9 straps end 24 um short of
+  the slices' top edge. A VDD strap on M8 north of that row, tried beside the VSS strap that the south edge has,
+  was dropped by the grid generator: the M7 straps end at the slices' last pins and nothing joined it. The bump
+  array's rows, or M7 straps that reach the core's edge, are the next things to try.
 * Give the reset synchronizer's test bypass a cell of its own in the RTL: keeping the synchronizer outputs as
   ``dont_touch`` nets in synthesis left the same redundant term inside the multiplexer.
 * A buffer tree for ``test_mode`` up to the north-row slices, and crossing wires to the landing buffers that meet
