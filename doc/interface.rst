@@ -226,6 +226,8 @@ Register map
 
 Bits 15 to 12 of the address select the block: 0 for the top, 1 to 6 for slices 0 to 5. Other values map to no
 register. Counters are 32 bits wide, wrap, and are cleared by a write of any value. Unlisted bits read 0.
+Types: RO is read only, RW read and write, RC a counter that a write clears, and RS a status that a write of any
+value restarts.
 
 Top registers (block 0):
 
@@ -263,6 +265,9 @@ Offset    Name                     Type  Reset    Description
 0x02C     ``LINK_UNCORRECTABLE``   RC    0        Link entries with an uncorrectable error
 0x030     ``POISONED``             RC    0        DRS lines received with poison
 0x034     ``FREE_PARITY``          RC    0        Free-list pointers discarded for a parity error
+0x038     ``FREE_CELLS_MIN``       RS    8192     Bits 13 to 0: the least value of ``FREE_CELLS`` since the later of
+                                                  the last core reset and the last write to this register. A write
+                                                  of any data restarts it at the current ``FREE_CELLS``.
 0x040     ``STOPPED_0``            RO    0        Stopped queues 31 to 0, one bit each
 0x044     ``STOPPED_1``            RO    0        Stopped queues 63 to 32
 0x048     ``STOPPED_2``            RO    0        Stopped queues 95 to 64
@@ -274,6 +279,13 @@ Offset    Name                     Type  Reset    Description
                                                   1 for fast and 0 for slow.
 0x800+4q  ``QUEUE_COUNT[q]``       RO    0        Bits 13 to 0: the queue's admission count
 ========= ======================== ===== ======== ===================================================
+
+``FREE_CELLS_MIN`` follows ``FREE_CELLS`` in every cycle, so it never reads above a ``FREE_CELLS`` read that
+follows it. Its reset value, 8192, is the value of ``FREE_CELLS`` once the free list is initialized; the free list
+stays at 8192 during the drain window, so the register reads 8192 from the first access after a core reset until
+cells are allocated. Cells that a stopped queue still held and free-list pointers discarded for a parity error leave
+the free list until the next core reset, so they lower ``FREE_CELLS`` and count in ``FREE_CELLS_MIN`` like cells
+that are allocated. A management reset alone does not change it.
 
 The threshold written to ``QUEUE_CONFIG[q]`` applies to packets whose ``_sop`` is transferred after ``reg_ack``
 rises. The group applies to every choice of the scheduler after ``reg_ack`` rises, including packets of the queue
@@ -316,6 +328,10 @@ Counter write and counter event                 An event in the cycle of the cle
                                                 Which cycle of the access clears it is free.
 Register read and a change of its value         The read returns the value of one cycle of the access. Which cycle
                                                 is free.
+``FREE_CELLS_MIN`` write while cells are        The register restarts at ``FREE_CELLS`` of one cycle of the access
+allocated or freed                              and from then on takes the least value of every later cycle, so it
+                                                ends at most at the ``FREE_CELLS`` that follows the access. Which
+                                                cycle of the access restarts it is free.
 Bad tags or opcodes on several channels in one  ``TAG_ERRORS`` and ``NDR_OPCODE`` count each message, from both
 cycle                                           ports and both channels.
 ``ERROR_INJECT`` write while an injection is    The write replaces an injection not yet used. One used during the

@@ -124,6 +124,19 @@ interface describes (section Errors). An uncorrectable link entry stops only the
 with a parity error is discarded. The cells lost in either case come back with the free-list initialization at the
 next core reset.
 
+Free-list low-water mark
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``FREE_CELLS_MIN`` (interface, section Register map) is a 14-bit register in ``slice_regs``, which
+compares it with the allocator's free-list count. Each cycle it takes the count when the count is
+lower, and a write to its address loads the count of that cycle. The core reset loads 8,192, which the count holds
+through the drain window.
+
+Its read data has a register of its own, loaded in the cycle in which ``cfg_rdata`` is loaded and 0 for every
+other address, and the slice ORs the two onto ``cfg_rdata``. The read multiplexer and its register keep the
+function that they had in release 1.1, which lets the change go into the routed slice of that release as a
+functional ECO (see `Functional ECO`_). The new flip-flops are full scan, like all others.
+
 Levels and instances
 --------------------
 

@@ -13,6 +13,7 @@ module slice_regs
   input  logic [REG_DATA_W-1:0]    cfg_wdata,
   output logic                     cfg_ack,
   output logic [REG_DATA_W-1:0]    cfg_rdata,
+  output logic [13:0]              min_rdata,
 
   // status
   input  logic                     init_done,
@@ -113,6 +114,33 @@ module slice_regs
           counter[c] <= counter[c] + 32'd1;
         end
       end
+    end
+  end
+
+  // Track the least value of the free list since the last core reset or write to FREE_CELLS_MIN. A write restarts
+  // it at the free list's value of that cycle, and later cycles lower it from there.
+  logic              min_write;
+  logic [13:0]       free_cells_min;
+
+  assign min_write = request && write && register_address == 12'h038;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_cells_min <= 14'(CELLS);
+    end else if (min_write) begin
+      free_cells_min <= free_cells;
+    end else if (free_cells < free_cells_min) begin
+      free_cells_min <= free_cells;
+    end
+  end
+
+  // FREE_CELLS_MIN has a read register of its own, loaded in the same cycle as cfg_rdata and 0 for every other
+  // access; the slice joins the two by an OR, so that the read multiplexer below keeps its function.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      min_rdata <= '0;
+    end else if (request) begin
+      min_rdata <= (!write && register_address == 12'h038) ? free_cells_min : '0;
     end
   end
 
