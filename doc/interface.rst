@@ -281,7 +281,7 @@ Offset    Name                     Type  Reset    Description
 ========= ======================== ===== ======== ===================================================
 
 ``FREE_CELLS_MIN`` follows ``FREE_CELLS`` in every cycle, so it never reads above a ``FREE_CELLS`` read that
-follows it. Its reset value, 8192, is the value of ``FREE_CELLS`` once the free list is initialized; the free list
+came before it and after its last restart. Its reset value, 8192, is the value of ``FREE_CELLS`` once the free list is initialized; the free list
 stays at 8192 during the drain window, so the register reads 8192 from the first access after a core reset until
 cells are allocated. Cells that a stopped queue still held and free-list pointers discarded for a parity error leave
 the free list until the next core reset, so they lower ``FREE_CELLS`` and count in ``FREE_CELLS_MIN`` like cells

@@ -127,15 +127,13 @@ next core reset.
 Free-list low-water mark
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``FREE_CELLS_MIN`` (interface, section Register map) is a 14-bit register in ``slice_regs``, which
+``FREE_CELLS_MIN`` (Tejat-QM interface, section Register map) is a 14-bit register in ``slice_regs``, which
 compares it with the allocator's free-list count. Each cycle it takes the count when the count is
 lower, and a write to its address loads the count of that cycle. The core reset loads 8,192, which the count holds
 through the drain window.
 
-Its read data has a register of its own, loaded in the cycle in which ``cfg_rdata`` is loaded and 0 for every
-other address, and the slice ORs the two onto ``cfg_rdata``. The read multiplexer and its register keep the
-function that they had in release 1.1, which lets the change go into the routed slice of that release as a
-functional ECO (see `Functional ECO`_). The new flip-flops are full scan, like all others.
+The register is read through the slice's read multiplexer like every other. Its flip-flops are full scan, like
+all others. The change went into the routed slice of release 1.1 as a functional ECO (see `Functional ECO`_).
 
 Levels and instances
 --------------------

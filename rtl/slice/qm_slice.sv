@@ -487,12 +487,7 @@ module qm_slice
     .drs_data           (drs_data)
   );
 
-  // serve the registers; the read data of FREE_CELLS_MIN joins the others' by an OR
-  logic [REG_DATA_W-1:0]    regs_rdata;
-  logic [13:0]              min_rdata;
-
-  assign cfg_rdata = regs_rdata | {18'd0, min_rdata};
-
+  // serve the registers
   slice_regs u_slice_regs (
     .clk                (clk),
     .rst_n              (regs_rst_n),
@@ -501,8 +496,7 @@ module qm_slice
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
     .cfg_ack            (cfg_ack),
-    .cfg_rdata          (regs_rdata),
-    .min_rdata          (min_rdata),
+    .cfg_rdata          (cfg_rdata),
     .init_done          (init_done),
     .free_cells         (free_cells),
     .queue_stopped      (queue_stopped),

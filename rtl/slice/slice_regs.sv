@@ -13,7 +13,6 @@ module slice_regs
   input  logic [REG_DATA_W-1:0]    cfg_wdata,
   output logic                     cfg_ack,
   output logic [REG_DATA_W-1:0]    cfg_rdata,
-  output logic [13:0]              min_rdata,
 
   // status
   input  logic                     init_done,
@@ -134,16 +133,6 @@ module slice_regs
     end
   end
 
-  // FREE_CELLS_MIN has a read register of its own, loaded in the same cycle as cfg_rdata and 0 for every other
-  // access; the slice joins the two by an OR, so that the read multiplexer below keeps its function.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      min_rdata <= '0;
-    end else if (request) begin
-      min_rdata <= (!write && register_address == 12'h038) ? free_cells_min : '0;
-    end
-  end
-
   // select the read data
   logic [3*32-1:0]       stopped_wide;
   logic [REG_DATA_W-1:0] read_data;
@@ -162,6 +151,7 @@ module slice_regs
       case (register_address)
         12'h000: read_data = {30'd0, queue_stopped != '0, init_done};
         12'h004: read_data = {18'd0, free_cells};
+        12'h038: read_data = {18'd0, free_cells_min};
         12'h040: read_data = stopped_wide[31:0];
         12'h044: read_data = stopped_wide[63:32];
         12'h048: read_data = stopped_wide[95:64];
