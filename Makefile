@@ -40,6 +40,7 @@ include scripts/flow_gate.mk
 -include scripts/flat.mk
 -include scripts/ir_top.mk
 -include scripts/handoff.mk
+-include scripts/eco.mk
 
 # levels that the flow lays out so far, and its last stage at each
 FLOW_LEVELS ?=
@@ -47,7 +48,7 @@ FLOW_TARGETS ?=
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) lock-design-bench \
         $(addprefix bench-,$(LEVELS)) slvt $(addprefix slvt-,$(LEVELS)) test-slvt-check equiv \
-        flow-ci floorplan-check test signoff views clean check-tools cell-classes clock-pairs
+        flow-ci floorplan-check test signoff signoff-fresh views views-copy clean check-tools cell-classes clock-pairs
 
 all: synth
 
@@ -142,14 +143,33 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of every level, slice first
-SIGNOFF_FLOW_TARGETS ?= $(FLOW_TARGETS)
-
-# SIGNOFF_RUN_ARGS goes to both whole runs, such as --record for a release. The views are loaded back and the pin
-# order checked before the whole runs; the own IR check of the top follows them, since it reads both runs' power.
+# Sign-off of the released layouts: release 1.1 built again from its commit, the slice's functional ECO on it, and
+# the top of release 1.1 with the changed slice. SIGNOFF_RUN_ARGS goes to both whole runs, such as --record for a
+# release. The views are handed off and loaded back, and the pin order checked, before the whole runs; flat timing
+# and the own IR check of the top follow them, since they read both runs' results.
 SIGNOFF_RUN_ARGS ?=
+ECO_FLAT = FLAT_FROM=signoff FLAT_SLICE_VIEWS=$(ECO_DIR)/qm_slice/views \
+  FLAT_TOP_NETLIST=build/signoff/tejat_qm_eco/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qm_slice_eco/layout/final.v \
+  FLAT_TOP_SPEF=build/signoff/tejat_qm_eco/parasitics/{CORNER}.spef \
+  FLAT_SLICE_SPEF=build/signoff/qm_slice_eco/parasitics/{CORNER}.spef
+ECO_IR = IR_TOP_DEF=$(ECO_BASE_BUILD)/tejat_qm/6_final.def IR_SLICE_LEF=$(ECO_DIR)/qm_slice/views/qm_slice.lef \
+  IR_TOP_REPORT=build/signoff/tejat_qm_eco/report.json IR_SLICE_REPORT=build/signoff/qm_slice_eco/report.json
 
 signoff: clean
+	$(MAKE) synth
+	$(MAKE) eco-base
+	@status=0; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) -k views-check pin-order-check eco-scan-shift || status=1; \
+	signoff run signoff/qm_slice_eco.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	signoff run signoff/tejat_qm_eco.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	$(MAKE) flat-timing $(ECO_FLAT) || status=1; \
+	$(MAKE) ir-top $(ECO_IR) || status=1; \
+	echo "signoff: make signoff ended with status $$status"; \
+	exit $$status
+
+# Sign-off of the fresh implementation of the current RTL at both levels, which CI's flow also builds.
+signoff-fresh: clean
 	$(MAKE) synth
 	$(if $(SIGNOFF_FLOW_TARGETS),$(MAKE) $(SIGNOFF_FLOW_TARGETS))
 	@status=0; \
@@ -159,19 +179,23 @@ signoff: clean
 	signoff run signoff/tejat_qm.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) flat-timing FLAT_FROM=signoff || status=1; \
 	$(MAKE) ir-top || status=1; \
-	echo "signoff: make signoff ended with status $$status"; \
+	echo "signoff: make signoff-fresh ended with status $$status"; \
 	exit $$status
 
 # hand-off views of each level from its routed database; a missing view fails
 HANDOFF_DIR := build/handoff
-handoff_files = build/$(1)/6_final.gds:$(1).gds build/$(1)/views/$(1).lef:$(1).lef \
-  $(foreach corner,ss tt ff,build/$(1)/views/$(1).$(corner).lib:$(1).$(corner).lib) \
-  build/$(1)/6_final.v:$(1).v build/$(1)/6_final.spef:$(1).spef \
+HANDOFF_BUILD ?= build
+handoff_files = $(HANDOFF_BUILD)/$(1)/6_final.gds:$(1).gds $(HANDOFF_BUILD)/$(1)/views/$(1).lef:$(1).lef \
+  $(foreach corner,ss tt ff,$(HANDOFF_BUILD)/$(1)/views/$(1).$(corner).lib:$(1).$(corner).lib) \
+  $(HANDOFF_BUILD)/$(1)/6_final.v:$(1).v $(HANDOFF_BUILD)/$(1)/6_final.spef:$(1).spef \
   constraints/$(1).func.sdc:$(1).func.sdc constraints/$(1).shift.sdc:$(1).shift.sdc \
-  build/$(1)/views/$(1).pins.csv:$(1).pins.csv build/$(1)/views/$(1).scan_chains.txt:$(1).scan_chains.txt \
-  $(if $(HANDOFF_SDC_$(1)),$(foreach corner,ss tt ff,build/$(1)/views/$(1).func.$(corner).sdc:$(1).func.$(corner).sdc))
+  $(HANDOFF_BUILD)/$(1)/views/$(1).pins.csv:$(1).pins.csv $(HANDOFF_BUILD)/$(1)/views/$(1).scan_chains.txt:$(1).scan_chains.txt \
+  $(if $(HANDOFF_SDC_$(1)),$(foreach corner,ss tt ff,$(HANDOFF_BUILD)/$(1)/views/$(1).func.$(corner).sdc:$(1).func.$(corner).sdc))
 
 views: $(foreach level,$(LEVELS),views-$(level) gds-$(level) build/$(level)/views/$(level).pins.csv) scan-views
+	@$(MAKE) --no-print-directory views-copy
+
+views-copy:
 	@mkdir -p $(HANDOFF_DIR)
 	@for pair in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
 	    source=$${pair%%:*}; target=$(HANDOFF_DIR)/$${pair##*:}; \
@@ -188,7 +212,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call pin_order_rule,$(level))))
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/signoff $(HANDOFF_DIR)
+	rm -rf $(addprefix build/,$(LEVELS)) build/signoff $(HANDOFF_DIR) $(ECO_DIR)
 
 # small layout pictures for the README and runs/, drawn from the placed and the final DEF with the power straps hidden
 readme-pictures: $(foreach level,$(LEVELS),runs/pictures/$(level)_place.png runs/pictures/$(level)_final.png) \

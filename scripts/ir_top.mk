@@ -3,7 +3,10 @@
 # levels' last whole sign-off runs.
 
 IR_TOP_DEF ?= build/tejat_qm/6_final.def
-IR_TOP_ARGS = --lef build/qm_slice/views/qm_slice.lef --limits signoff/tejat_qm.limits.toml \
+IR_SLICE_LEF ?= build/qm_slice/views/qm_slice.lef
+IR_TOP_REPORT ?= build/signoff/tejat_qm/report.json
+IR_SLICE_REPORT ?= build/signoff/qm_slice/report.json
+IR_TOP_ARGS = --lef $(IR_SLICE_LEF) --limits signoff/tejat_qm.limits.toml \
   --slice-limits signoff/qm_slice.limits.toml
 IR_CASE := tests/cases/ir_top
 
@@ -11,7 +14,7 @@ IR_CASE := tests/cases/ir_top
 
 ir-top:
 	$(PYTHON) scripts/ir_top.py --def $(IR_TOP_DEF) $(IR_TOP_ARGS) --bumps signoff/tejat_qm.bumps.toml \
-	  --top-report build/signoff/tejat_qm/report.json --slice-report build/signoff/qm_slice/report.json
+	  --top-report $(IR_TOP_REPORT) --slice-report $(IR_SLICE_REPORT)
 
 # One slice fed over one via stack, M7, M8 and M9 from one feed point: 34.71 ohm, so 0.1 mA drops 0.496% of 0.7 V
 # and passes, and 1 mA drops 4.959% and fails.

@@ -89,3 +89,12 @@ set eco_buffer_steps {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BU
 # routing
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# functional ECO: fill and decap that give up their sites around each new cell
+set eco_fill_window_x 4.0
+set eco_fill_window_rows 2
+
+# functional ECO: setup and hold slack that repair aims for, in ps, below the start's worst (+20.9 and +4.8 in the
+# flow's timing of release 1.1), so that only the paths that the change touched are repaired
+set function_eco_setup_margin 5.0
+set function_eco_hold_margin 0.0
