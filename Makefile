@@ -128,7 +128,8 @@ floorplan-check:
 # CI: each step in order, timed, going on past a failure so that one run shows all
 TEST_STEPS := lock-design-bench test-slvt-check xcheck-rtl test-xcheck-check synth xcheck-slice-netlist flow-ci \
               flow-gate test-flow-gate floorplan-check scan-shift test-scan-shift-check early slvt equiv \
-              register-stages test-register-stages test-flat-timing test-ir-top test-pin-order
+              register-stages test-register-stages test-flat-timing test-ir-top test-pin-order \
+              test-eco-lef-check
 
 test:
 	@passed=0; failed=0; \

@@ -407,7 +407,35 @@ ea9a1de      The test bypass of ``reset_sync`` is a ``reset_bypass`` instance of
              ``rst_n``. On the synthesized top of ea9a1de the check finds the raw resets only at the six
              synchronizer stages. The slice netlist is unchanged. The top's netlist has 33,858 cells (34,306
              before) and is proved equal to the RTL of both commits.
+b60c3d9      ``FREE_CELLS_MIN`` at offset 0x038 of each slice (first in e67d54e with a read register of its own,
+             which the ECO's trial missed by up to 88 ps at the ``cfg_rdata`` outputs). Software that sets the
+             discard thresholds needs the lowest level of each free list, which it cannot sample often enough
+             through ``FREE_CELLS``. The top's RTL and netlist are unchanged.
 ============ ===================================================================================================
+
+Functional ECO
+^^^^^^^^^^^^^^
+
+Release 1.2 is release 1.1's layout with the change above made on the routed slice. Release 1.1 is built
+again from its commit (7e8d072), and the change starts from its routed slice, never from a copy.
+
+#. The changed RTL is synthesized as for a fresh layout, and its registers keep their names.
+#. The changed netlist is given the start's scan cells and chains, with the new registers stitched in by name
+   order into the chain link nearest the register block (``scripts/eco_netlist.py``).
+#. The layout takes the changed netlist on and keeps every cell that still serves. Only the registers whose
+   next state changed get new logic, and cells left without a load are swept. Every start cell is locked, and
+   fill and decap give up their sites only within 4 um along the row and two rows around each new cell.
+#. Each new cell that drives a start register is put beside it, the new cells are legalized, and only the
+   nets that changed are routed again. Setup and hold are repaired below 5 ps and 0 ps, under the start's worst
+   slack, so only the touched paths are repaired, with every start cell under dont_touch.
+#. The gaps that are left are filled again, and the slice is extracted and its views are written again.
+
+The slice's abstract must stay as it is (``make eco-lef-check``), so the top keeps release 1.1's layout and
+netlist. Its GDS is merged again with the changed slice, and its views are written again with the slice's new
+timing views. Sign-off of both levels runs on these layouts with a ``[frozen]`` table whose start is release 1.1's
+database, and ``equiv`` compares the slice with the changed RTL's netlist. The figures of the change are in the run
+record Functional ECO. CI's flow still lays out the current RTL from the start. That layout is a check of the
+flow and is not released.
 
 Band height
 ^^^^^^^^^^^

@@ -47,6 +47,33 @@ puts "eco: $locked start cells locked"
 set changed_nets [eco_take_netlist $::env(ECO_NETLIST)]
 puts "eco: the changed netlist gives $changed_nets nets other pins"
 
+# Report the clock net of each new register, with its sink count before the change, which the netlist change
+# takes from the leaf of the tree that serves the register's neighbours.
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $places [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  lassign [$inst getLocation] x y
+  set best 1e12
+  foreach other [$net getITerms] {
+    set neighbour [$other getInst]
+    if {![dict exists $places [$neighbour getName]] || ![$other isInputSignal]} continue
+    lassign [$neighbour getLocation] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance < $best} {
+      set best $distance
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts "eco: [$inst getName] on clock net [$net getName], which had $sinks sinks, the nearest\
+    [format %.1f [expr {$best / double($dbu)}]] um away"
+}
+
 # Put each new cell that drives a start register beside that register, since the change most often mends an
 # existing next-state function with a gate in front of the register, whose path has the least slack.
 set beside 0
