@@ -153,7 +153,7 @@ ECO_FLAT = FLAT_FROM=signoff FLAT_SLICE_VIEWS=$(ECO_DIR)/qm_slice/views \
   FLAT_TOP_NETLIST=build/signoff/tejat_qm_eco/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qm_slice_eco/layout/final.v \
   FLAT_TOP_SPEF=build/signoff/tejat_qm_eco/parasitics/{CORNER}.spef \
   FLAT_SLICE_SPEF=build/signoff/qm_slice_eco/parasitics/{CORNER}.spef
-ECO_IR = IR_TOP_DEF=$(ECO_BASE_BUILD)/tejat_qm/6_final.def IR_SLICE_LEF=$(ECO_DIR)/qm_slice/views/qm_slice.lef \
+ECO_IR = IR_TOP_DEF=$(ECO_DIR)/tejat_qm/6_final.def IR_SLICE_LEF=$(ECO_DIR)/qm_slice/views/qm_slice.lef \
   IR_TOP_REPORT=build/signoff/tejat_qm_eco/report.json IR_SLICE_REPORT=build/signoff/qm_slice_eco/report.json
 
 signoff: clean

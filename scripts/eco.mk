@@ -119,13 +119,17 @@ eco-scan-view: eco-slice
 	  --report $(ECO_DIR)/qm_slice/reports/scan_chains.txt --out build/scan/view-eco-qm_slice \
 	  --view $(ECO_DIR)/qm_slice/views/qm_slice.scan_chains.txt
 
-# The top keeps release 1.1's layout: its folder links the release's database, and its timing views, hand-off
-# constraints and scan chain view are made again with the changed slice's views.
-ECO_TOP_LINKS := 6_final.odb 6_final.def 6_final.v 6_final.spef reports/scan_chains.txt
+# The top keeps release 1.1's layout: its folder links the release's database and holds a copy of its DEF, which
+# sign-off judges against the release's own as the start, and its timing views, hand-off constraints and scan chain
+# view are made again with the changed slice's views.
+ECO_TOP_LINKS := 6_final.odb 6_final.v 6_final.spef reports/scan_chains.txt
 
 eco-top: eco-views
 	@mkdir -p $(ECO_DIR)/tejat_qm/reports $(ECO_DIR)/tejat_qm/logs $(ECO_DIR)/tejat_qm/views
 	@for file in $(ECO_TOP_LINKS); do ln -sfn $(abspath $(ECO_BASE_BUILD))/tejat_qm/$$file $(ECO_DIR)/tejat_qm/$$file; done
+	@if [ -L $(ECO_DIR)/tejat_qm/6_final.def ]; then rm $(ECO_DIR)/tejat_qm/6_final.def; fi
+	@cmp -s $(ECO_BASE_BUILD)/tejat_qm/6_final.def $(ECO_DIR)/tejat_qm/6_final.def || \
+	  cp $(ECO_BASE_BUILD)/tejat_qm/6_final.def $(ECO_DIR)/tejat_qm/6_final.def
 	@sha256sum $(ECO_BASE_BUILD)/tejat_qm/6_final.odb.inputs $(ECO_DIR)/qm_slice/views/done flow/stages/views.tcl \
 	  flow/stages/handoff_sdc.tcl flow/stages/load.tcl flow/tejat_qm/settings.tcl > $(ECO_DIR)/tejat_qm/views.inputs.new
 	@if [ -f $(ECO_DIR)/tejat_qm/views/done ] && cmp -s $(ECO_DIR)/tejat_qm/views.inputs.new $(ECO_DIR)/tejat_qm/views/done; \
