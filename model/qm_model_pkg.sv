@@ -23,6 +23,7 @@ package qm_model_pkg;
   localparam bit [11:0] SLICE_STATUS = 12'h000;
   localparam bit [11:0] SLICE_FREE_CELLS = 12'h004;
   localparam bit [11:0] SLICE_COUNTERS = 12'h008;
+  localparam bit [11:0] SLICE_FREE_CELLS_MIN = 12'h038;
   localparam bit [11:0] SLICE_STOPPED = 12'h040;
   localparam bit [11:0] SLICE_ERROR_INJECT = 12'h050;
   localparam bit [11:0] SLICE_QUEUE_CONFIG = 12'h400;
@@ -50,7 +51,8 @@ package qm_model_pkg;
     REG_RO,
     REG_RW,
     REG_RC,
-    REG_STATUS
+    REG_STATUS,
+    REG_RS
   } reg_kind_e;
 
   typedef struct {
@@ -138,6 +140,8 @@ package qm_model_pkg;
           counter = counter_e'((offset - SLICE_COUNTERS) / 4);
           info = '{REG_RC, 32'd0, 32'hFFFF_FFFF, ""};
           info.name = counter.name();
+        end else if (offset == SLICE_FREE_CELLS_MIN) begin
+          info = '{REG_RS, 32'(CELLS), 32'h0000_3FFF, "FREE_CELLS_MIN"};
         end else if (offset == SLICE_STOPPED || offset == SLICE_STOPPED + 4 || offset == SLICE_STOPPED + 8) begin
           info = '{REG_RO, 32'd0, 32'hFFFF_FFFF, ""};
           info.name = $sformatf("STOPPED_%0d", (offset - SLICE_STOPPED) / 4);
