@@ -28,6 +28,10 @@ lines or branches of its own, so the exclusion of its ``test_mode`` arm was drop
 the two exclusions that are left, reach 1,313 of 1,313 lines and 577 of 577 branches at the top, and 957 of 957
 lines and 448 of 448 branches in the slice.
 
+The top's run of commit c7ef931 (see `Mutants`_), on the RTL with ``FREE_CELLS_MIN``, reaches 1,323 of 1,325 lines
+and 585 of 586 branches with the two exclusions. What it leaves is the restart of ``FREE_CELLS_MIN`` by a write,
+which no run makes yet.
+
 On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
 the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
 cut slice access back to pending once, by chance, and the new cases moved the timing of the ``resets`` run so that
@@ -87,21 +91,30 @@ Mutants
 -------
 
 The same runs judge 30 mutants drawn over all modules (at least 26 must be caught) and 20 more in control logic (at
-least 14). The figures below are from the frozen RTL. At the slice level, the mutants sit in ``u_slice0``, so every
-case that is to catch them runs on slice 0.
+least 14). At the slice level, the mutants sit in ``u_slice0``, so every case that is to catch them runs on slice 0.
+The figures below come from runs on 23 December 2026 on commit c7ef931, whose RTL is release 1.1's with
+``FREE_CELLS_MIN`` added. The top's draw holds the same mutants as release 1.1's. In the slice's draw one mutant in
+the read logic of ``FREE_CELLS_MIN``, caught by the ``resets`` run, takes the place of one of release 1.1's. You can
+repeat each run with the command in its row.
 
 ========= ================= ================= ===============================================================
 Level     All modules       Control logic     Run
 ========= ================= ================= ===============================================================
 Slice     29 of 30          19 of 20          ``signoff run signoff/qm_slice.toml --only
-                                              lock,design,bench,mutants``
-Top       26 of 30          18 of 20          ``signoff run signoff/tejat_qm.toml --only
-                                              lock,design,bench,coverage,mutants``
+                                              lock,design,bench,mutants --out build/signoff/slice_mutants``
+Top       27 of 30          19 of 20          ``signoff run signoff/tejat_qm.toml --only
+                                              lock,design,bench,coverage,mutants --out build/signoff/top_mutants``
 ========= ================= ================= ===============================================================
 
+Release 1.1's whole runs caught 29 and 19 in the slice and 26 and 18 at the top. Two cases added to the ``resets``
+run since then catch two of the top's six survivors, and the other four are answered under `Survivors`_. The first
+run of the top on the new cases (commit 0b1f939, the same command) caught 27 and 18. The new cases had moved the
+timing of the ``resets`` run, so that it no longer met a control mutant in slice 4's segmenter that it had caught
+by chance. The case of single-beat packets in the ``errors`` run now catches that mutant on purpose.
+
 On the RTL before the freeze, the testbench of commit b2a8430 caught 25 of 30 in the slice's check (``signoff run
-signoff/qm_slice.toml --only mutants``, the same day). The four cases on slice 0 below catch four of the five that
-survived then, and two of the control mutants.
+signoff/qm_slice.toml --only mutants``, the same day). The first four cases below catch four of the five that
+survived then, and two of the control mutants. The last three were added after release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -117,11 +130,76 @@ survived then, and two of the control mutants.
      - A poison mark written into one slot by every DRS, or by every DRS but its own (control)
    * - Turns within each group as queues run empty (``admission``)
      - The fast group's wrap to its lowest queue, and a fast pick that moves the slow group's place (control)
+   * - A ``BASE`` write held by a core reset and cut by the management reset, then a read of ``ID`` started in the
+       same core reset (``resets``)
+     - The reset synchronizer of the register handshake's core side held released, so that the core side keeps
+       the cut write and answers the read with it (top)
+   * - Back-to-back appends on slice 0 whose link writes move to a new word each time, with the reorder buffer full
+       (``resets``)
+     - The append's wait for room among the queue table's pending link writes lost, so that a pending link write is
+       overwritten (top, control)
+   * - Single-beat packets right behind one-line packets on slices 1 to 5 (``errors``)
+     - The segmenter's current cell loaded in every cycle but those that take a cell, so that a one-line packet
+       writes into the next free cell (top, control, slice 4)
 
-Two of the slice's mutants survive, one in each draw:
+Survivors
+^^^^^^^^^
+
+Each mutant that survives changes nothing that the ports show within what the interface fixes. The reasons follow.
+Sign-off replaces a mutant when a proof shows that it changes no output, and sets one aside when it shows only at a
+RAM's pins while idle, in reads that no output uses, or while a clock gate's test pin is high. None of the six is of
+a kind that is set aside. For two of them (the tracker entry's clock and the DRS router's turn) the proofs find
+outputs that differ, since they move a cycle or change an order. For the other four the proofs end without a
+verdict, in release 1.1's runs and in these. All six therefore count against the bars.
+
+At the top, in the draw over all modules:
+
+* The clock of write-tracker entry 109 of slice 1 inverted at its clock gate. Yosys names this net after a clock
+  gate in station 1, since all of them hang on ``clk``. The entry's record (cell, queue, descriptor and drop) is
+  then taken at the falling edge inside the cycle of a close, half a cycle early. The check and the retire read a
+  record only once the entry is marked closed, and the mark is set at the rising edge that ends the close, where the
+  real record is taken. The early value can therefore be seen only when a closed entry is closed again. Only the
+  last cell of an oversize packet is closed again, with the end of packet and the drop. If that cell's line writes
+  have all completed by then, the check passes it, and the packet's cells go back to the free list, one cycle sooner
+  than with the real clock. The interface says only that these cells go back once every line write issued for the
+  packet has completed (section Packet admission), so that cycle is free. The mutant is on the gate's clock pin and
+  not on its test pin, so sign-off cannot set it aside. None of the four runs closes a cell again while the check is
+  on it.
+* In the RwD arbiter, the port of entry 5 of slice 0's shadow queue taken from a new offer even while the entry
+  holds a line. A slice's shadow queue holds only the lines that the slice has offered and that are not yet
+  granted, and the RwD output buffer of the slice (in ``slice_port``) holds four lines, so entries 4 to 7 never
+  hold one. The queue has eight entries because the interface lets a slice hold up to 8 lines a channel (section
+  Slice partition ports). The case cannot be reached with this slice. A copy of the RTL that reported the deepest
+  shadow queue of any slice on either channel found four lines in the four runs. A proof would have to carry the
+  slice's count of its own buffer through to the arbiter, so sign-off is unlikely to replace it.
+* The turn bit of the DRS router read inverted. When both CXL ports hold a DRS for one slice in the same cycle, the
+  other port goes first. The turn then also changes in cycles without such a meeting and stays the same through a
+  run of them, so that one port can win a whole run. A copy of the RTL that counted such runs found one of 127
+  cycles in the ``admission`` run. Each DRS still reaches its slice once, the slice still takes one DRS a cycle, and
+  the one that waits stays in its skid buffer. The interface leaves free the order in which the two reach the slice
+  (sections S2M flow control and Where requests meet), and each ``_ready`` follows only from its own skid buffer, so
+  no check that keeps to the interface can tell the two apart. Sign-off has no rule that sets aside an order.
+
+At the top, in the control draw:
+
+* In slice 0's write tracker, the test that the check index differs from the write index held true. The test
+  matters only when the two are equal, that is, when every entry opened so far has been checked. The check then
+  looks at the entry that will be opened next. That entry is either unused since the reset or retired, and a
+  retire clears its closed mark. The segmenter closes only the entry that it opens in the same cycle, whose mark
+  the check sees only after the write index has moved on, or the last entry of the packet in progress, which is
+  not yet retired. The entry is therefore not done, and the check does not step, with or without the test. A full
+  tracker cannot make the two indexes equal either, because the check runs at most one packet, 18 cells, ahead of
+  the retire, while the write index is then 128 entries ahead of it. The mutant changes nothing after a reset, and
+  a copy of the RTL that reported every cycle with the indexes equal and the entry done found none in the four
+  runs. A proof needs the three ring indexes and the 128 closed marks together.
+
+In the slice:
 
 * The correction of data bit 11 of a link entry is lost. ``ERROR_INJECT`` flips only data bits 0 and 1, and two
-  flips together form an uncorrectable error, so no single-bit error in bit 11 can be made from the pins.
-* One of the four lines of the link memory's write buffer is never loaded or written back. The buffer then
-  merges and forwards with the other three lines, which changes no data and no order at the pins, only how
-  often an append waits for a free line.
+  flips together form an uncorrectable error, so no single-bit error in bit 11 can be made from the pins. The
+  link memory's macros hold only what the slice wrote, so the case cannot be reached.
+* One of the four lines of the link memory's write buffer is never loaded or written back. The buffer then merges
+  and forwards with the other three lines, which changes no data and no order at the pins, only how often an append
+  waits for a free line. The case of back-to-back appends in the ``resets`` run makes appends wait for a free line,
+  and the data still comes out right. The lost write-backs change the macros' pins while they write, so sign-off
+  cannot set it aside.
