@@ -28,7 +28,7 @@ eco-base:
 	  echo $(ECO_BASE_COMMIT) > $(ECO_BASE_DIR)/commit; \
 	fi
 	@echo "eco: building release 1.1 in $(ECO_BASE_DIR)/src $$(date +%T)"
-	$(MAKE) -C $(ECO_BASE_DIR)/src --no-print-directory synth flow-ci views THREADS=$(THREADS) \
+	$(MAKE) -C $(ECO_BASE_DIR)/src --no-print-directory synth flow-ci THREADS=$(THREADS) \
 	  > $(ECO_BASE_DIR)/build.log 2>&1 || { tail -30 $(ECO_BASE_DIR)/build.log; exit 1; }
 	@grep "^flow: .* ended\|^views: " $(ECO_BASE_DIR)/build.log | tail -4
 	@echo "eco: release 1.1 built $$(date +%T)"
