@@ -23,6 +23,7 @@ package qm_model_pkg;
   localparam bit [11:0] SLICE_STATUS = 12'h000;
   localparam bit [11:0] SLICE_FREE_CELLS = 12'h004;
   localparam bit [11:0] SLICE_COUNTERS = 12'h008;
+  localparam bit [11:0] SLICE_FREE_CELLS_MIN = 12'h038;
   localparam bit [11:0] SLICE_STOPPED = 12'h040;
   localparam bit [11:0] SLICE_ERROR_INJECT = 12'h050;
   localparam bit [11:0] SLICE_QUEUE_CONFIG = 12'h400;
@@ -50,6 +51,7 @@ package qm_model_pkg;
     REG_RO,
     REG_RW,
     REG_RC,
+    REG_RS,
     REG_STATUS
   } reg_kind_e;
 
@@ -138,6 +140,8 @@ package qm_model_pkg;
           counter = counter_e'((offset - SLICE_COUNTERS) / 4);
           info = '{REG_RC, 32'd0, 32'hFFFF_FFFF, ""};
           info.name = counter.name();
+        end else if (offset == SLICE_FREE_CELLS_MIN) begin
+          info = '{REG_RS, 32'(CELLS), 32'h0000_3FFF, "FREE_CELLS_MIN"};
         end else if (offset == SLICE_STOPPED || offset == SLICE_STOPPED + 4 || offset == SLICE_STOPPED + 8) begin
           info = '{REG_RO, 32'd0, 32'hFFFF_FFFF, ""};
           info.name = $sformatf("STOPPED_%0d", (offset - SLICE_STOPPED) / 4);
@@ -211,6 +215,7 @@ package qm_model_pkg;
     bit          poisoned;
     bit          may_be_lost;
     bit          may_truncate;
+    int          cells_sent;
 
     // memory writes of full lines
     bit          line_written[];
@@ -272,6 +277,8 @@ package qm_model_pkg;
 
   // Admission and counters of one slice. Admission counts are kept as bounds, because a cell goes back to the
   // free list somewhere between its line entering the TX register and a few cycles after the packet's eop.
+  // FREE_CELLS_MIN is kept as bounds too. Its floor is the least value FREE_CELLS may have reached since the
+  // register restarted, and its ceiling the least value that FREE_CELLS or the register itself was read at since.
   class slice_model;
     int  index;
     int  threshold[QUEUES];
@@ -287,6 +294,15 @@ package qm_model_pkg;
     longint counter[COUNTERS];
     longint counter_slack[COUNTERS];
     int  either_drops;
+
+    // FREE_CELLS_MIN
+    int  min_low;
+    int  min_high;
+    int  restart_low;
+    bit  restart_open;
+    int  free_base;
+    int  cells_taken;
+    bit  loss_armed;
 
     function new(int index);
       this.index = index;
@@ -307,6 +323,13 @@ package qm_model_pkg;
       total_lower = 0;
       lost_cells = 0;
       either_drops = 0;
+      min_low = CELLS;
+      min_high = CELLS;
+      restart_low = CELLS;
+      restart_open = 0;
+      free_base = CELLS;
+      cells_taken = 0;
+      loss_armed = 0;
       for (int c = 0; c < int'(COUNTERS); c++) begin
         counter[c] = 0;
         counter_slack[c] = 0;
@@ -401,11 +424,13 @@ package qm_model_pkg;
       if (packet.fate == FATE_ADMIT) begin
         held_upper[q] += packet.cells();
         total_upper += packet.cells();
+        cells_taken += packet.cells();
         if (!packet.uncertain) begin
           held_lower[q] += packet.cells();
           total_lower += packet.cells();
           counter[RX_PACKETS]++;
         end
+        lower_floor(late_total);
       end
     endfunction
 
@@ -444,6 +469,87 @@ package qm_model_pkg;
       total_upper -= packet.cells();
       held_lower[packet.queue] -= packet.cells();
       total_lower -= packet.cells();
+    endfunction
+
+    // Least value FREE_CELLS can have now. Cells taken since the count was last seen at rest give one bound. While
+    // no cell can have been lost, the cells that may be held give a closer one.
+    function int free_floor(int late_total);
+      int floor;
+      floor = free_base - cells_taken;
+      if (!loss_armed && CELLS - total_upper - late_total > floor) begin
+        floor = CELLS - total_upper - late_total;
+      end
+      return floor < 0 ? 0 : floor;
+    endfunction
+
+    function void lower_floor(int late_total);
+      int floor;
+      floor = free_floor(late_total);
+      if (floor < min_low) begin
+        min_low = floor;
+      end
+      if (restart_open && floor < restart_low) begin
+        restart_low = floor;
+      end
+    endfunction
+
+    // An injected link or parity error may lose cells, and a discarded pointer leaves the free list.
+    function void arm_error(bit parity);
+      loss_armed = 1;
+      if (parity) begin
+        cells_taken++;
+        lower_floor(0);
+      end
+    endfunction
+
+    // FREE_CELLS read at rest, with no packet in progress
+    function void free_settled(int value);
+      free_base = value;
+      cells_taken = 0;
+    endfunction
+
+    // A FREE_CELLS read caps the register from then on. It must not lie under the floor.
+    function bit free_seen(int value);
+      if (value < min_high) begin
+        min_high = value;
+      end
+      return value >= min_low;
+    endfunction
+
+    // A write restarts the register in one cycle of its access. One cut by the management reset may not have.
+    function void restart_begin(int late_total);
+      restart_open = 1;
+      restart_low = free_floor(late_total);
+    endfunction
+
+    function void restart_end(bit carried_out);
+      if (carried_out) begin
+        min_low = restart_low;
+      end
+      min_high = CELLS;
+      restart_open = 0;
+    endfunction
+
+    // A read must lie within the bounds and have no bit set above bit 13. It caps later reads, and at rest it
+    // gives the value exactly. A read under the floor lowers the floor, so that one fault gives one error.
+    function bit min_allowed(bit [31:0] value);
+      return value[31:14] == 0 && int'(value) >= min_low && int'(value) <= min_high;
+    endfunction
+
+    function void min_seen(bit [31:0] value, bit settled);
+      if (value[31:14] != 0) begin
+        return;
+      end
+      if (settled && min_allowed(value)) begin
+        min_low = int'(value);
+        min_high = int'(value);
+      end
+      if (int'(value) < min_low) begin
+        min_low = int'(value);
+      end
+      if (int'(value) < min_high) begin
+        min_high = int'(value);
+      end
     endfunction
   endclass
 
