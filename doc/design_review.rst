@@ -300,3 +300,131 @@ gives are the measured ones. The runs are described in the run record Top clock 
      - The trunk splits at the middle column into two legs of equal length, so the lanes share the trunk up to
        the split.
      - Top sign-off slack check on the lane paths
+
+``FREE_CELLS_MIN`` change
+-------------------------
+
+The change that adds ``FREE_CELLS_MIN`` (Tejat-QM specification, section Free-list low-water mark) was reviewed
+from the specification, the interface and the plan of the change alone: its function, resets, meeting cases, the
+register path's timing, the cells and where they go, clock, scan and sign-off. The review gave the fifteen cases
+below. The runs named in the last column are those of ``make bench`` and of the release run of release 1.2 (run
+records Functional ECO and Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-29
+     - A wrong register passes sign-off, since ``equiv`` only proves the layout equal to the changed RTL and the
+       ``[frozen]`` table only bounds what moved.
+     - critical
+     - The reference model keeps the mark as bounds: the least count that the free list may have reached and
+       the least that it must have reached since the last restart. The bench judges every read of the register
+       against them, with bits 31 to 14 at 0.
+     - Every run. ``admission`` drains slices 2 and 5 below half and slice 2 to 26 free cells with TX held.
+       ``resets`` checks that one one-cell packet on slice 1 lowers its mark to 8191 while slices 2 to 5 keep 8192.
+   * - DR-30
+     - A write or a read of the mark in a cycle in which cells are allocated or freed loads a value that the
+       compare then skips, or reads above an earlier ``FREE_CELLS`` read.
+     - major
+     - The mark compares the same count that ``FREE_CELLS`` reads, and the write loads that count. The bench
+       reads ``FREE_CELLS``, writes and reads the mark, and reads ``FREE_CELLS`` again, and holds the mark between
+       the two reads and below the first.
+     - ``admission`` (slices 2 and 5 written while cells are allocated, slice 2 while they are freed and with TX
+       held after a discard), ``workload`` (every slice written at full load)
+   * - DR-31
+     - The new registers hang on a gated clock leaf, or on a leaf whose added load moves the clock arrival of the
+       slice's port registers.
+     - major
+     - The RTL clocks the mark on ``clk`` like the counters beside it, synthesis infers no clock gate, and the
+       netlist change takes each new register to the leaf that serves its neighbours. The ECO stage reports each
+       new register's leaf, its sinks before the change and the nearest sink.
+     - ECO stage log (``eco: ... on clock net`` lines), sign-off's ``equiv`` and port register skew of the slice,
+       mean ``clk`` arrival at the port registers in the slice's views against release 1.1's
+   * - DR-32
+     - The mark latches a false low while the free list is initialized, a read held through a core reset
+       returns a stale value, or the new registers take their reset from the slice pin and not from the
+       register block's own copy.
+     - major
+     - The registers sit in ``slice_regs`` under its ``rst_n``, like its counters, so the core reset loads 8192
+       through the block's own copy, and the count holds 8192 through the drain window.
+     - ``resets``: a read of the mark held through a core reset, both resets together, and a core reset alone
+       with the mark read in the first cycle after it. ``errors`` and ``admission`` end with a core reset that
+       returns every mark to 8192. Sign-off's ``equiv`` and ``crossings`` checks of the slice.
+   * - DR-33
+     - The start database is a copy, or its RTL differs from the change's in more than the register, so that
+       more registers change their next state than planned.
+     - major
+     - ``make eco-base`` exports commit 7e8d072 and builds it from synthesis on. Between 7e8d072 and the change
+       only ``rtl/slice/slice_regs.sv`` differs (18 lines added).
+     - Release run's ECO stage log (registers whose inputs changed, cells removed) and the ``[frozen]`` check of
+       the slice
+   * - DR-34
+     - Start nets that gain loads, the allocator's count and the register port's address, slow paths that the
+       ECO did not touch, and the repair cannot mend them under dont_touch.
+     - major
+     - The ECO repairs only below 5 ps of setup and 0 ps of hold, under the start's worst slack (+20.9 and
+       +4.8 ps), and times every path of the slice after routing.
+     - ECO stage log (slack before and after), the slice's sign-off slack check in ``func`` and ``shift``
+   * - DR-35
+     - The read adds a gate between the ``cfg_rdata`` register and its pins, which misses the port budget.
+     - major
+     - The register is read through the read multiplexer, in front of the existing read register. No SDC
+       exception is added; the constraints are those of release 1.1.
+     - Slice sign-off slack check with the port budgets, flat timing's station figures
+   * - DR-36
+     - The slice's new timing views change its insertion delay, which moves the skew and the budgets at the top.
+     - minor
+     - The top's views and timing are made again with the slice's new views and parasitics.
+     - Top sign-off slack check, flat timing's skew and budgets in all six places, against release 1.1's
+   * - DR-37
+     - Cells of a stopped queue or a discarded pointer come back into ``FREE_CELLS``, or a discard is missed, so
+       that the mark reads above the lowered count.
+     - major
+     - Those cells leave the free list until the next core reset, and the model keeps them counted.
+     - ``errors`` (cells lost after a queue stops and after the appends of queue 15, a damaged free-list pointer
+       on slice 2), ``admission`` (cells lost after queue 14 stops on slices 0, 3 and 4)
+   * - DR-38
+     - A management reset alone replays a stale write to 0x038 and restarts the mark.
+     - major
+     - The management reset clears only the handshake. A write that it cuts either restarts the mark or does
+       nothing, and is never acknowledged.
+     - ``resets``: management resets in mid-traffic with no mark rising across them, one during a mark write in
+       mid-traffic, and seven cut points of a mark write at rest, each followed by a read at once
+   * - DR-39
+     - The new registers stay out of the chains, break the chain's inversion, or miss hold in ``shift`` beside a
+       counter register.
+     - major
+     - The netlist change gives the new registers scan cells, ``scan_en`` and a place in chain 3, between two
+       counter registers, which grows from 4,366 to 4,380; the scan chain view is written again.
+     - ``make eco-scan-shift`` through every chain of the top, the scan chain views, the slice's sign-off slack
+       check in ``shift``
+   * - DR-40
+     - The new cells reroute clock leaves and change the slice's abstract, which would move the top.
+     - major
+     - Fill gives up sites only around the new cells, and the abstract is compared with release 1.1's.
+     - ``make eco-lef-check``, the ``[frozen]`` checks of both levels, with every added and swept cell named
+   * - DR-41
+     - The decode of 0x038 also catches another address, a write to it clears a counter, or a write to one
+       slice restarts another slice's mark.
+     - minor
+     - The read multiplexer and the write decode take address bits 11 to 2 only.
+     - ``resets``: register map with 0x03C unmapped and 0x038 unmapped at the top and beyond the slices, writes
+       with byte offsets 1 and 2, slices 2 to 5 unchanged by slice 1's traffic; counters are held to the model
+       at the end of each run
+   * - DR-42
+     - The new cells break DRC, LVS or the slice's IR drop.
+     - minor
+     - Fill is put back around the new cells after routing.
+     - The slice's sign-off run: DRC, LVS and IR checks
+   * - DR-43
+     - A mis-copied cone or a swept cell that still served breaks the function of the released layout.
+     - critical
+     - The changed layout's netlist is proved equal to the changed RTL's netlist.
+     - Sign-off's ``equiv`` check of the slice, and the four bench runs with their throughput figures. No
+       gate-level simulation of the released slice was run.

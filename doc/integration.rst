@@ -12,10 +12,12 @@ routed across it.
 What the block does at its pins is specified in the Tejat-QM interface. These notes give what you need to place it,
 clock, reset and power it, connect its controllers and test it.
 
-The pin and clock sections give the layouts of release 1.1, built from commit 7e8d072 (run record Release 1.1).
-Release 1.1 changed only the top's clock distribution and the place of ``clk``, so the other figures below come
-from release 1.0, built from commit dd38d1e (run record Release 1.0), unless another run is named. The run record of
-release 1.1 gives its own views check, timing and power figures. The project README (section Status) lists what is still open. The top's IR check in sign-off
+Release 1.2 adds one register to each slice, ``FREE_CELLS_MIN``, made as a functional ECO on the routed slice of
+release 1.1 (run record Functional ECO). The slice's abstract, the top's layout and every pin are those of release
+1.1, so the pin and clock sections give the layouts of release 1.1, built from commit 7e8d072 (run record Release
+1.1), and hold for release 1.2. Release 1.1 changed only the top's clock distribution and the place of ``clk``, so
+the other figures below come from release 1.0, built from commit dd38d1e (run record Release 1.0), unless another
+run is named. The run records of releases 1.1 and 1.2 give their own views check, timing and power figures. The project README (section Status) lists what is still open. The top's IR check in sign-off
 is held open there as a fault of the check, and ``make ir-top`` stands in for it and passes.
 
 Hand-off views
@@ -308,6 +310,8 @@ Inside the block the request crosses to ``clk`` and the acknowledge crosses back
 synchronizer, and the held address and data are timed to settle within one ``clk`` period. No phase relation
 between the two clocks is needed. An access takes at most 64 ``mgmt_clk`` cycles from ``reg_req`` to ``reg_ack``
 while no core reset is in progress. The register map is given in the Tejat-QM interface (section Register map).
+From release 1.2 each slice's block has ``FREE_CELLS_MIN`` at offset 0x038, the lowest level that the slice's free
+list has reached since the last core reset or the last write to it, which restarts it.
 
 Power and bumps
 ---------------

@@ -389,8 +389,9 @@ RTL freeze
 
 The RTL of both levels is frozen at commit c251758. Its last change starts the design's checks at the first reset
 and leaves the logic as it was, so both levels synthesize to the same netlists as at commit 3bfd15a. From then on an
-RTL change needs a reason from a report, a review or a failing test, given in its commit message. Changes to the
-testbench, the constraints and the layout scripts go on.
+RTL change needs a reason from a report, a review, a failing test or a new requirement of the interface, given in
+its commit message. A new requirement goes into the interface first and gets a review of its own (Tejat-QM design
+review). Changes to the testbench, the constraints and the layout scripts go on.
 
 ============ ===================================================================================================
 Commit       Change after the freeze, and the report line that called for it
