@@ -365,13 +365,14 @@ Scan and test mode
 
 The block has 29 scan chains, each within one clock domain, so no lockup latches are needed. ASAP7 scan flops have
 an inverted output, so a chain inverts at each flop, and the buffers and inverters on a chain decide whether it
-inverts as a whole. The lengths below were traced from the final netlists of release 1.0, and a shift simulation
-through every chain of the final top passes there.
+inverts as a whole. The lengths below were traced from the final netlists of release 1.2, and a shift simulation
+through every chain of the final top passes there (run record Release 1.2). Release 1.2 added the 14 registers of
+``FREE_CELLS_MIN`` to each slice's chain 3, which grew from 4,366 registers and still does not invert.
 
 ============================ ======================= ============ ============================ ===================
 Chains                       Ports                   Clock        Length (registers)           Inverting
 ============================ ======================= ============ ============================ ===================
-Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,367, 4,367, 4,367, 4,366   yes, yes, yes, no
+Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,367, 4,367, 4,367, 4,380   yes, yes, yes, no
 Top core, 4                  ``scan_in[27:24]``      ``clk``      3,670, 3,670, 3,670, 3,669   no, no, no, yes
 Management, 1                ``scan_in[28]``         ``mgmt_clk`` 167                          yes
 ============================ ======================= ============ ============================ ===================

@@ -1,6 +1,62 @@
 Tejat-QM release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register to each slice, ``FREE_CELLS_MIN`` at offset 0x038 of its block, which holds the lowest
+level that the slice's free list has reached since the last core reset or the last write to it (Tejat-QM
+interface, section Register map). Software that sets the discard thresholds can read it in place of sampling
+``FREE_CELLS``. The change was made as a functional ECO on release 1.1's routed slice, rebuilt from commit 7e8d072:
+148 cells were added to each slice, three were swept, and no other cell moved (run record Functional ECO). The
+slice's abstract, every pin and the top's layout and netlist are release 1.1's. The released layout is this ECO.
+CI's flow still lays the current RTL out from the start, and that layout is not released. Release 1.2 is built from
+commit d484063 (tag ``v1.2``).
+
+Sign-off
+^^^^^^^^
+
+The release run is one ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` from a clean checkout with ``build/``
+empty, alone on the machine (run record Release 1.2). It ran 89.0 min.
+
+======================================== ============================================================================
+Step                                     Result
+======================================== ============================================================================
+Slice, whole sign-off run                SIGNOFF PASS, 29 checks, ``frozen`` and ``equiv`` passing; setup +22.8 ps,
+                                         hold +2.1 ps, 123.3 mW
+Top, whole sign-off run                  SIGNOFF OPEN, 29 checks pass, only IR open (``tool:``); ``frozen``
+                                         passing; setup +18.7 ps, hold +8.0 ps, 781.9 mW
+Top, own IR check (``make ir-top``)      PASS, 1.135% at most at a slice (2.5%), 1.455% with the slice's own (3%)
+Flat timing, both modes, SS and FF       PASS, every slice port budget in all six places, skew 90.2 ps at most
+Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
+Hand-off views loaded back               PASS at SS, TT and FF
+Pin order, scan shift of all 29 chains   PASS
+``signoff run --release``                slice SIGNOFF PASS; top: see run record Release 1.2
+======================================== ============================================================================
+
+Changes for chip integration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Each slice's register block has ``FREE_CELLS_MIN`` at 0x038 (type RS, reset value 8192). Offset 0x038 read 0 and
+  ignored writes before.
+* Scan chain 3 of each slice, and so chains 3, 7, 11, 15, 19 and 23 of the block, grow from 4,366 to 4,380
+  registers and still do not invert. The other chains are unchanged.
+* The pins, the abstract, the clock arrival at the port registers and the budgets are those of release 1.1.
+
+Known limits and open items
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limits of release 1.1 stand. In addition, the fresh layout of the changed RTL, which CI's flow builds, misses
+setup by 32.4 ps in the flow and is not released (``flow-qm_slice-setup`` in ``signoff/pending``). Three start gates
+of the slice's old read path were swept by the ECO; they are named under ``except`` in its ``[frozen]`` table.
+
+Rebuilding it
+^^^^^^^^^^^^^
+
+From a clean checkout of ``v1.2``, run ``make signoff THREADS=14``. It rebuilds release 1.1 from commit 7e8d072 in
+``build/base/``, makes the ECO on it and signs off both changed levels. ``make signoff-fresh`` signs off the fresh
+layout of the current RTL instead, which is not the released one.
+
 Release 1.1
 -----------
 

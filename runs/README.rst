@@ -102,6 +102,10 @@ Top clock, 35 um steps                   top      ECO          +10.1    0       
 Top clock, 35 um steps                   top      sign-off     +12.0    --       +1.3      --         --     --          Top clock distribution
 Top clock, 60 um steps (7e8d072)         top      ECO          +21.1    0        +14.5     --         0      77.6%       Top clock distribution
 Top clock, 60 um steps (7e8d072)         top      sign-off     +18.7    --       +8.0      --         --     --          Top clock distribution
+FREE_CELLS_MIN, first route (d484063)    slice    ECO          -19.1    -0.07    +4.9      0          0      --          Functional ECO
+FREE_CELLS_MIN, final (d484063)          slice    ECO          +19.4    0        +5.0      0          0      --          Functional ECO
+FREE_CELLS_MIN, final (d484063)          slice    sign-off     +22.8    --       +2.1      --         --     --          Functional ECO
+FREE_CELLS_MIN, top (d484063)            top      sign-off     +18.7    --       +8.0      --         --     --          Release 1.2
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash
