@@ -83,7 +83,8 @@ The slice's ran to its end in 1,169 s and ends in SIGNOFF PASS, its record check
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS qm_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The top's: TOP_RELEASE
+The top's run was still going when this record was first committed, at its mutants check with the same four
+survivors as the whole run. Its verdict is not yet recorded here.
 
 Pictures
 --------
