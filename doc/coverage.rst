@@ -30,7 +30,8 @@ lines and 448 of 448 branches in the slice.
 
 The top's run of commit c7ef931 (see `Mutants`_), on the RTL with ``FREE_CELLS_MIN``, reaches 1,323 of 1,325 lines
 and 585 of 586 branches with the two exclusions. What it leaves is the restart of ``FREE_CELLS_MIN`` by a write,
-which no run makes yet.
+which no run of that commit makes. The bench of commit d484063 writes it in every run, and the whole runs of release
+1.2 on that commit reach 100% of lines and branches at both levels with the two exclusions (run record Release 1.2).
 
 On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
 the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
@@ -95,7 +96,8 @@ least 14). At the slice level, the mutants sit in ``u_slice0``, so every case th
 The figures below come from runs on 23 December 2026 on commit c7ef931, whose RTL is release 1.1's with
 ``FREE_CELLS_MIN`` added. The top's draw holds the same mutants as release 1.1's. In the slice's draw one mutant in
 the read logic of ``FREE_CELLS_MIN``, caught by the ``resets`` run, takes the place of one of release 1.1's. You can
-repeat each run with the command in its row.
+repeat each run with the command in its row. The whole runs of release 1.2 (commit d484063) caught the same
+numbers and left the same survivors: slice 7 and 93, top 8, 15, 21 and 90.
 
 ========= ================= ================= ===============================================================
 Level     All modules       Control logic     Run
