@@ -83,8 +83,15 @@ The slice's ran to its end in 1,169 s and ends in SIGNOFF PASS, its record check
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS qm_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The top's run was still going when this record was first committed, at its mutants check with the same four
-survivors as the whole run. Its verdict is not yet recorded here.
+The top's ran to its end in 2,903 s and ends in SIGNOFF FAIL on its IR check alone, its record check passing::
+
+    FAIL  ir           0 of 2 items passed, 1281 s
+            fail drop/VDD: 6.1229 % (at most 2.5), 42.9 mV at u_slice1 (133.407, 421.557) [open: tool: ...]
+            fail drop/VSS: 6.3949 % (at most 2.5), 44.8 mV at u_slice5 (688.959, 421.173) [open: tool: ...]
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF FAIL tejat_qm_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The release bars allow nothing open, so the IR check's ``tool:`` row fails there, as in releases 1.0 and 1.1.
 
 Pictures
 --------
