@@ -115,6 +115,7 @@ module qm_slice
   logic [QUEUES-1:0]        queue_fast;
   logic [QUEUES-1:0]        queue_stopped;
   logic [QUEUES-1:0]        queue_below;
+  logic [QUEUES-1:0]        queue_below_after;
   logic [13:0]              free_cells;
 
   logic                     cell_valid;
@@ -236,6 +237,7 @@ module qm_slice
     .rx_data           (rx_data),
     .queue_stopped     (queue_stopped),
     .queue_below       (queue_below),
+    .queue_below_after (queue_below_after),
     .free_cells        (free_cells),
     .cell_valid        (cell_valid),
     .free_cell         (free_cell),
@@ -359,6 +361,7 @@ module qm_slice
     .queue_fast         (queue_fast),
     .queue_stopped      (queue_stopped),
     .queue_below        (queue_below),
+    .queue_below_after  (queue_below_after),
     .link_corrected     (link_corrected),
     .link_uncorrectable (link_uncorrectable)
   );

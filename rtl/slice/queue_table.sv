@@ -54,6 +54,7 @@ module queue_table
   output logic [QUEUES-1:0]              queue_fast,
   output logic [QUEUES-1:0]              queue_stopped,
   output logic [QUEUES-1:0]              queue_below,
+  output logic [QUEUES-1:0]              queue_below_after,
   output logic                           link_corrected,
   output logic                           link_uncorrectable
 );
@@ -487,10 +488,11 @@ module queue_table
   assign queue_fast = group;
   assign queue_stopped = stopped;
 
-  // compare the admission count with the discard threshold
+  // compare the admission count with the discard threshold, also with one more cell
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       queue_below[q] = count[q] < threshold[q];
+      queue_below_after[q] = 15'(count[q]) + 15'd1 < 15'(threshold[q]);
     end
   end
 

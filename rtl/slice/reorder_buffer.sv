@@ -62,7 +62,7 @@ module reorder_buffer
   // allocate and release slots in a ring
   logic [ROB_SLOT_W-1:0]  release_slot;
   logic [ROB_SLOT_W:0]    used;
-  logic                   line_load;
+  logic                   fetch;
   meta_t [SLOTS-1:0]      meta;
   logic [SLOTS-1:0]       arrived;
   logic [SLOTS-1:0]       poisoned;
@@ -78,10 +78,10 @@ module reorder_buffer
       if (read_valid) begin
         slot <= slot + 1'b1;
       end
-      if (line_load) begin
+      if (fetch) begin
         release_slot <= release_slot + 1'b1;
       end
-      used <= used + {{ROB_SLOT_W{1'b0}}, read_valid} - {{ROB_SLOT_W{1'b0}}, line_load};
+      used <= used + {{ROB_SLOT_W{1'b0}}, read_valid} - {{ROB_SLOT_W{1'b0}}, fetch};
     end
   end
 
@@ -122,7 +122,7 @@ module reorder_buffer
       for (int s = 0; s < SLOTS; s++) begin
         if (drs_valid && drs_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b1;
-        end else if (line_load && release_slot == s[ROB_SLOT_W-1:0]) begin
+        end else if (fetch && release_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b0;
         end
       end
@@ -162,16 +162,25 @@ module reorder_buffer
     );
   end
 
-  // track the TX line register
+  // track the TX line register and the line held behind it
   logic                   line_valid;
   logic                   line_final_beat;
+  logic                   line_free;
+  logic                   line_load;
   logic                   read_pending;
-  logic                   fetch;
+  logic                   held_valid;
+  logic                   held_load;
+  logic                   move;
+  logic                   skid_valid;
+  logic                   release_busy;
 
-  // Fetch while the line register sends its final beat. The data is dropped and fetched
-  // again if that beat has not left by the time it returns.
-  assign fetch = arrived[release_slot] && !read_pending && !release_valid
-                 && (!line_valid || line_final_beat)
+  // The line register frees in the cycle in which its final beat moves. A fetched line lands there, or in the held
+  // line register while the line register is busy, so a fetch needs only one free place a cycle ahead. A line that
+  // ends a cell waits in the held register while the previous cell's release is not taken.
+  assign move = line_valid && !skid_valid;
+  assign line_free = !line_valid || move && line_final_beat;
+  assign fetch = arrived[release_slot]
+                 && (line_free && !release_busy || !read_pending && !held_valid)
                  && !(drs_valid && drs_slot[0] == release_slot[0]);
 
   always_comb begin
@@ -206,7 +215,44 @@ module reorder_buffer
     end
   end
 
-  assign line_load = read_pending && !line_valid;
+  // hold a fetched line while the line register is busy
+  logic                   source_valid;
+  meta_t                  source_meta;
+  logic                   source_poisoned;
+  meta_t                  held_meta;
+  logic                   held_poisoned;
+  logic                   held_clock;
+  logic [3:0][BEAT_BITS-1:0] held_line;
+
+  assign release_busy = release_valid && !release_ready;
+  assign source_valid = held_valid || read_pending;
+  assign source_meta = held_valid ? held_meta : fetch_meta;
+  assign source_poisoned = held_valid ? held_poisoned : fetch_poisoned;
+  assign line_load = line_free && source_valid && !(release_busy && source_meta.cell_end);
+  assign held_load = read_pending && !(line_load && !held_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load || held_valid && !line_load;
+    end
+    if (held_load) begin
+      held_meta <= fetch_meta;
+      held_poisoned <= fetch_poisoned;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (held_load || test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_line <= bank_read_data[fetch_bank];
+  end
 
   // load the TX line register
   logic                   line_clock;
@@ -220,7 +266,7 @@ module reorder_buffer
   );
 
   always_ff @(posedge line_clock) begin
-    line <= bank_read_data[fetch_bank];
+    line <= held_valid ? held_line : bank_read_data[fetch_bank];
   end
 
   // cut the line into beats and collect the packet error
@@ -234,13 +280,10 @@ module reorder_buffer
   logic [EMPTY_W-1:0]     line_empty;
   logic [QUEUE_W-1:0]     line_queue;
   logic                   packet_poisoned;
-  logic                   move;
-  logic                   skid_valid;
 
-  assign fetch_bytes = fetch_meta.bytes == 6'd0 ? 7'd64 : {1'b0, fetch_meta.bytes};
-  assign fetch_beats = fetch_meta.eop ? 3'((fetch_bytes + 7'd15) >> 4) : 3'd4;
+  assign fetch_bytes = source_meta.bytes == 6'd0 ? 7'd64 : {1'b0, source_meta.bytes};
+  assign fetch_beats = source_meta.eop ? 3'((fetch_bytes + 7'd15) >> 4) : 3'd4;
   assign line_final_beat = beat_index == beat_last;
-  assign move = line_valid && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,7 +294,7 @@ module reorder_buffer
       if (line_load) begin
         line_valid <= 1'b1;
         beat_index <= '0;
-        packet_poisoned <= (packet_poisoned && !fetch_meta.sop) || fetch_poisoned;
+        packet_poisoned <= (packet_poisoned && !source_meta.sop) || source_poisoned;
       end else if (move) begin
         beat_index <= beat_index + 2'd1;
         if (line_final_beat) begin
@@ -261,11 +304,11 @@ module reorder_buffer
     end
     if (line_load) begin
       beat_last <= 2'(fetch_beats - 3'd1);
-      line_sop <= fetch_meta.sop;
-      line_eop <= fetch_meta.eop;
-      line_error <= fetch_meta.error || (packet_poisoned && !fetch_meta.sop) || fetch_poisoned;
-      line_empty <= fetch_meta.eop ? 4'(7'(fetch_beats) * 7'd16 - fetch_bytes) : 4'd0;
-      line_queue <= fetch_meta.queue_number;
+      line_sop <= source_meta.sop;
+      line_eop <= source_meta.eop;
+      line_error <= source_meta.error || (packet_poisoned && !source_meta.sop) || source_poisoned;
+      line_empty <= source_meta.eop ? 4'(7'(fetch_beats) * 7'd16 - fetch_bytes) : 4'd0;
+      line_queue <= source_meta.queue_number;
     end
   end
 
@@ -273,14 +316,14 @@ module reorder_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-    end else if (line_load && fetch_meta.cell_end) begin
+    end else if (line_load && source_meta.cell_end) begin
       release_valid <= 1'b1;
     end else if (release_ready) begin
       release_valid <= 1'b0;
     end
-    if (line_load) begin
-      release_cell <= fetch_meta.cell_pointer;
-      release_queue <= fetch_meta.queue_number;
+    if (line_load && source_meta.cell_end) begin
+      release_cell <= source_meta.cell_pointer;
+      release_queue <= source_meta.queue_number;
     end
   end
 
@@ -366,12 +409,12 @@ module reorder_buffer
     tx_data <= output_beat.data;
   end
 
-  // count a packet as its last beat moves to the output stage
+  // count a packet as its last beat leaves on the pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_sent <= 1'b0;
     end else begin
-      count_sent <= move && line_eop && line_final_beat;
+      count_sent <= tx_valid && tx_ready && tx_eop;
     end
   end
 

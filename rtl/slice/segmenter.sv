@@ -21,6 +21,7 @@ module segmenter
   // admission state
   input  logic [QUEUES-1:0]        queue_stopped,
   input  logic [QUEUES-1:0]        queue_below,
+  input  logic [QUEUES-1:0]        queue_below_after,
   input  logic [13:0]              free_cells,
 
   // allocate a cell and a tracker entry
@@ -157,27 +158,19 @@ module segmenter
 
   assign stall = !line_room;
 
-  // check admission in the order of the rules
-  logic in_range;
-  logic head_stopped;
-  logic head_below;
-  logic reserve_ok;
-
   // widen the queue flags to every queue number, with zeros above QUEUES
   localparam int NUMBERS = 1 << QUEUE_W;
 
   logic [NUMBERS-1:0] stopped_by_number;
   logic [NUMBERS-1:0] below_by_number;
+  logic [NUMBERS-1:0] below_after_by_number;
 
   assign stopped_by_number = NUMBERS'(queue_stopped);
   assign below_by_number = NUMBERS'(queue_below);
-
-  assign in_range = {1'b0, head.queue_number} < (QUEUE_W + 1)'(QUEUES);
-  assign head_stopped = in_range && stopped_by_number[head.queue_number];
-  assign head_below = in_range && below_by_number[head.queue_number];
-  assign reserve_ok = free_cells >= 14'(ADMIT_RESERVE);
+  assign below_after_by_number = NUMBERS'(queue_below_after);
 
   logic lookup;
+  logic ahead;
   logic refuse;
   logic start;
   logic drop_beat;
@@ -201,20 +194,58 @@ module segmenter
 
   assign pop = count_framing || refuse || start || drop_beat || oversize || data_beat;
 
+  // The beat behind the head, from the FIFO or from the pin register that writes the FIFO this edge.
+  beat_t next;
+  logic  next_valid;
+
+  assign next = fifo_count == 3'd1 ? pin_beat : fifo[fifo_read + 2'd1];
+  assign next_valid = fifo_count == 3'd1 ? pin_valid : fifo_count >= 3'd2;
+
+  // Decide a packet while its sop beat waits behind the last beat of the one before, so that it starts as soon as
+  // it reaches the head. A cell taken by that last beat is not yet in the counts, so the checks add it.
+  assign ahead = pop && (head.eop || count_framing) && next_valid && next.sop;
+
+  // check admission in the order of the rules
+  logic                head_in_range;
+  logic                head_admit;
+  logic [1:0]          head_refusal;
+  logic                next_in_range;
+  logic                next_below;
+  logic                next_reserve_ok;
+  logic                next_admit;
+  logic [1:0]          next_refusal;
+
+  assign head_in_range = {1'b0, head.queue_number} < (QUEUE_W + 1)'(QUEUES);
+  assign head_admit = head_in_range && !stopped_by_number[head.queue_number] && below_by_number[head.queue_number]
+                      && free_cells >= 14'(ADMIT_RESERVE);
+  assign head_refusal = !head_in_range ? 2'd0 : stopped_by_number[head.queue_number] ? 2'd1
+                      : !below_by_number[head.queue_number] ? 2'd2 : 2'd3;
+
+  assign next_in_range = {1'b0, next.queue_number} < (QUEUE_W + 1)'(QUEUES);
+  assign next_below = allocate && alloc_queue == next.queue_number ? below_after_by_number[next.queue_number]
+                    : below_by_number[next.queue_number];
+  assign next_reserve_ok = free_cells >= 14'(ADMIT_RESERVE) + {13'd0, allocate};
+  assign next_admit = next_in_range && !stopped_by_number[next.queue_number] && next_below && next_reserve_ok;
+  assign next_refusal = !next_in_range ? 2'd0 : stopped_by_number[next.queue_number] ? 2'd1
+                      : !next_below ? 2'd2 : 2'd3;
+
   // register the admission decision a cycle ahead of the sop beat
   logic [1:0] refusal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decided <= 1'b0;
-    end else if (lookup) begin
+    end else if (lookup || ahead) begin
       decided <= 1'b1;
     end else if (refuse || start) begin
       decided <= 1'b0;
     end
     if (lookup) begin
-      decided_admit <= in_range && !head_stopped && head_below && reserve_ok;
-      refusal <= !in_range ? 2'd0 : head_stopped ? 2'd1 : !head_below ? 2'd2 : 2'd3;
+      decided_admit <= head_admit;
+      refusal <= head_refusal;
+    end else if (ahead) begin
+      decided_admit <= next_admit;
+      refusal <= next_refusal;
     end
   end
 
