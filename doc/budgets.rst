@@ -30,9 +30,9 @@ Station outputs (the other ``m2s_*``,           640 ps     242 ps    2,000 ps   
 =============================================== ========== ========= ========== =====================================
 
 The minimum time outside is 10 ps for the Interlaken inputs in ``func`` and 0 ps for every other port and in
-``shift``. In ``func`` the scan data ports are false paths and
-``scan_en`` and ``test_mode`` are held at 0 (Tejat-QM specification, section Clocks and modes), so the test rows time
-nothing there. The budgets are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in
+``shift``. In ``func`` the slice times the scan data ports at their budget like any other port, while ``scan_en``
+and ``test_mode`` are held at 0, so their row times nothing there. The top gives the scan data paths two cycles in
+``func`` (Tejat-QM specification, section Clocks and modes). The budgets are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in
 sign-off.
 
 How the budgets are set

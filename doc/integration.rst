@@ -140,8 +140,9 @@ M2S channels
 The M2S Req and RwD channels have no ready. They run on credits, and each controller must meet these rules:
 
 * Provide an input buffer of at least 16 entries for each channel of each port.
-* Return one credit, as a one-cycle pulse on ``cxl<p>_m2s_req_credit`` or ``cxl<p>_m2s_rwd_credit``, for each entry
-  that drains from that buffer. Never return more credits than messages received.
+* Return one credit on ``cxl<p>_m2s_req_credit`` or ``cxl<p>_m2s_rwd_credit`` for each entry that drains from that
+  buffer. Each cycle in which ``_credit`` is high returns one credit. Never return more credits than messages
+  received.
 * Have its buffers empty by the end of the block's drain window (see `Resets`_).
 
 The block's share of the credit loop is about 10 cycles. To keep a channel at one message a cycle, a controller
@@ -251,13 +252,14 @@ the drain window starts within 6 ``clk`` cycles and lasts exactly 4,096 cycles (
 ========================= ============================ ============================ ==============================
 Ports                     From edge 3 to the release   Drain window                 After the window
 ========================= ============================ ============================ ==============================
-``il<k>_rx_ready``        low                          low                          may rise, and the first beat
+``il<k>_rx_ready``        low                          low                          rises, and the first beat
                                                                                     offered then is taken
 ``il<k>_tx_valid``        low, a packet in progress    low                          packets stored after the
                           is cut without ``_eop``                                   reset leave
 ``cxl<p>_m2s_*_valid``    low                          low                          sent against 16 credits a
                                                                                     channel
-``cxl<p>_m2s_*_credit``   ignored                      ignored                      one pulse returns one credit
+``cxl<p>_m2s_*_credit``   ignored                      ignored                      each cycle high returns one
+                                                                                    credit
 ``cxl<p>_s2m_*_ready``    low                          high, every message taken    high while the block has room
                                                        and discarded
 ``reg_*``                 working, see below           working                      working

@@ -41,12 +41,13 @@ You can count on the following, where edge 0 is the first rising ``clk`` edge at
   return to theirs as well.
 * The register port keeps working. An access to ``SCRATCH``, or to an address in blocks 7 to 15, is answered at
   once. Any other access is held until the core reset has ended and is then carried out whole (see
-  `Register port`_).
+  `Register port`_). An access in flight at edge 0 either takes effect before the reset, which then resets its
+  register, or is carried out once after it. Which one is free.
 
 After ``rst_n`` rises, the drain window starts within 6 ``clk`` cycles and lasts exactly 4,096 cycles. During the
 window the free list and the link memory are initialized, every S2M message is accepted (``_ready`` high) and
 discarded (a bad tag or opcode among them is still counted in ``TAG_ERRORS`` or ``NDR_OPCODE``), no M2S message leaves, and ``_credit`` pulses are ignored. At its end each M2S channel holds 16 credits
-and every ``il<k>_rx_ready`` may rise. The controllers must have answered every M2S message taken before the reset,
+and every ``il<k>_rx_ready`` rises. The controllers must have answered every M2S message taken before the reset,
 and returned its credit, by the end of the window, since a late response could meet a reused tag and a late credit
 pulse would raise a count that has already been reloaded. An RX beat offered in the first cycle that ``rx_ready`` is high is taken.
 
@@ -103,11 +104,16 @@ RX packets must arrive whole and not interleaved. A packet is admitted at its ``
 * the queue's admission count is below its discard threshold;
 * the free list holds at least 18 cells.
 
+A free-list pointer with a parity error counts among the 18 cells, and in ``FREE_CELLS``, until it is popped and
+discarded, so a packet admitted then can wait on RX for a cell that TX frees.
+
 The admission count of a queue is the number of cells allocated to the queue and not yet freed: cells of admitted
-packets that are still being written count from the moment they are allocated. The checks are made in the order
-given, and a refused packet is counted once, under the first check that fails. A packet that is refused, or that
-turns out longer than 9,216 bytes, is dropped whole. An oversize packet's cells go back to the free list only once
-every line write already issued for it has been completed by its NDR. A packet is never cut: every admitted packet
+packets that are still being written count from the moment they are allocated. A cell is allocated after its first
+beat is transferred on RX and before the first RwD that names it. A cell is freed after the DRS of its last line and
+at most 8 cycles after that line's first beat is transferred on TX. The checks are made in the order given, and a
+refused packet is counted once, under the first check that fails. A packet that is refused, or that turns out longer
+than 9,216 bytes, is dropped whole. An oversize packet's cells are freed once its own issued writes and those of
+every earlier packet of the port have their NDRs. A packet is never cut: every admitted packet
 of at most 9,216 bytes leaves on TX whole. Cells are 512 bytes and a packet starts a new cell, so a packet of L bytes
 takes ceil(L/512) cells.
 
@@ -117,7 +123,8 @@ TX order and rate
 A slice sends each packet on the TX bus of its own port, with the bytes it received, and the packets of one queue in
 the order they arrived. Between queues the order is set by the scheduler: queues of the fast group are served
 before queues of the slow group whenever both have a packet ready, and queues within a group take turns packet by
-packet. Packets of different queues are never interleaved on TX. A packet becomes eligible only once all its lines
+packet. Within a group the queues take turns in ascending queue number, from the one after the queue that the group
+served last, wrapping to the lowest. Packets of different queues are never interleaved on TX. A packet becomes eligible only once all its lines
 are written and completed at the CXL port, so a packet leaves no earlier than one memory write and one memory read
 after its last beat arrived.
 
@@ -137,11 +144,11 @@ Byte 0 of a line is ``_data[7:0]``. ``_addr`` holds address bits 51 to 6 of the 
 Port                       Dir    Width   Description
 ========================== ====== ======= ==============================================================
 ``cxl<p>_m2s_req_valid``   out    1       Read request (MemRd) in this cycle
-``cxl<p>_m2s_req_credit``  in     1       One pulse returns one Req credit
+``cxl<p>_m2s_req_credit``  in     1       Returns one Req credit in each cycle it is high
 ``cxl<p>_m2s_req_tag``     out    16      Tag
 ``cxl<p>_m2s_req_addr``    out    46      Line address
 ``cxl<p>_m2s_rwd_valid``   out    1       Write request with data (MemWr) in this cycle
-``cxl<p>_m2s_rwd_credit``  in     1       One pulse returns one RwD credit
+``cxl<p>_m2s_rwd_credit``  in     1       Returns one RwD credit in each cycle it is high
 ``cxl<p>_m2s_rwd_tag``     out    16      Tag
 ``cxl<p>_m2s_rwd_addr``    out    46      Line address
 ``cxl<p>_m2s_rwd_data``    out    512     Line data
@@ -160,8 +167,9 @@ M2S flow control
 ^^^^^^^^^^^^^^^^
 
 The M2S channels have no ready. Each channel of each port starts with 16 credits at the end of the drain window, and
-the bridge sends a message only when it holds a credit for it. The controller returns one credit with a one-cycle
-pulse on ``_credit`` as an entry of its input buffer drains, and it must provide at least 16 entries a channel. The
+the bridge sends a message only when it holds a credit for it. The controller returns a credit on ``_credit`` as an
+entry of its input buffer drains, and it must provide at least 16 entries a channel. Each cycle in which ``_credit``
+is high returns one credit. The
 controller must never return more credits than it received messages.
 
 S2M flow control
@@ -216,7 +224,7 @@ Port           Dir    Width   Description
 ============== ====== ======= ==================================
 
 An access takes at most 64 ``mgmt_clk`` cycles from ``reg_req`` to ``reg_ack`` while no core reset is in
-progress. ``SCRATCH`` and the addresses of blocks 7 to 15 are answered on the ``mgmt_clk`` side, so a core reset
+progress. ``mgmt_clk`` may stop while no access is in flight and neither reset is held. ``SCRATCH`` and the addresses of blocks 7 to 15 are answered on the ``mgmt_clk`` side, so a core reset
 does not hold them. Any other access during a core reset waits until the reset and 8 more ``clk`` cycles have
 passed, and is then carried out once. An address that maps to no register reads 0 and ignores writes, and is
 acknowledged like any other.
@@ -225,7 +233,9 @@ Register map
 ^^^^^^^^^^^^
 
 Bits 15 to 12 of the address select the block: 0 for the top, 1 to 6 for slices 0 to 5. Other values map to no
-register. Counters are 32 bits wide, wrap, and are cleared by a write of any value. Unlisted bits read 0.
+register. Counters are 32 bits wide, wrap, and are cleared by a write of any value. A counter counts an event at
+most 40 ``clk`` cycles after the slice has taken the beat or message that shows it. An RX beat can wait in the
+slice's four-beat input buffer while the slice's line writes are held back. Unlisted bits read 0.
 Types: RO is read only, RW read and write, RC a counter that a write clears, and RS a status that a write of any
 value restarts.
 
@@ -287,6 +297,10 @@ cells are allocated. Cells that a stopped queue still held and free-list pointer
 the free list until the next core reset, so they lower ``FREE_CELLS`` and count in ``FREE_CELLS_MIN`` like cells
 that are allocated. A management reset alone does not change it.
 
+The link entry that ``ERROR_INJECT`` damages is the old tail's when a cell is appended to a queue that holds two
+cells or more, and the error is seen and counted only if that entry is later read from the link memory. The
+initialization after a core reset uses no injection.
+
 The threshold written to ``QUEUE_CONFIG[q]`` applies to packets whose ``_sop`` is transferred after ``reg_ack``
 rises. The group applies to every choice of the scheduler after ``reg_ack`` rises, including packets of the queue
 that are already stored. Whether a packet whose ``_sop`` arrives during the access, or a choice made during it,
@@ -299,7 +313,8 @@ A DRS with ``_poison`` set is used as it is, and the packet it belongs to leaves
 beat. ``POISONED`` counts the line.
 
 Each link entry carries a (32,26) SEC-DED code. A single-bit error is corrected and counted in ``LINK_CORRECTED``.
-An uncorrectable entry stops its queue: the queue sends no cell beyond the last one it knows, a packet in progress
+An uncorrectable entry stops its queue when its head advance reads the entry, which can be well before TX reaches
+that cell. The queue then sends no cell beyond the last one it knows, a packet in progress
 ends there with ``eop`` and ``tx_error``, the queue's ``STOPPED`` bit is set, and every later packet for the queue
 is dropped and counted in ``DROP_STOPPED`` until the next core reset. A packet that was admitted before the stop but
 had not yet become eligible to leave is lost as well. It counts in ``RX_PACKETS`` and in no drop counter. Other

@@ -203,10 +203,12 @@ clock ports at 100 MHz. Each scan chain stays within one clock domain, so no loc
 of both clocks through its bypassed synchronizers, so it is bounded to one core period from its pin, and the
 tester changes it only while both clocks are low.
 
-The ``func`` constraints set the scan data ports (``scan_in`` and ``scan_out``) as false paths. With ``scan_en`` at
-0 a scan input reaches only deselected scan inputs of the flops, and a chain output carries no function. The
-equivalence check of the stitched netlist against the RTL holds ``scan_en`` at 0 and so proves that no register or
-output depends on them.
+The slice's ``func`` constraints time the scan data ports (``scan_in`` and ``scan_out``) as ordinary ports, 182 ps
+outside the slice. The top's ``func`` constraints give the paths from ``scan_in`` and to ``scan_out`` two cycles for
+setup, because the slices' chain heads and tails lie up to 1,100 um from the west-edge pins. This is safe, since with
+``scan_en`` at 0 a scan input reaches only deselected scan inputs of the flops, and a chain output carries no
+function. The equivalence check of the stitched netlist against the RTL holds ``scan_en`` at 0 and so proves that no
+register or output depends on them.
 
 Clock gating uses the ``clock_gate`` wrapper around the kit's integrated clock gate. Its scan enable holds the gate
 open while ``scan_en`` is 1.
