@@ -5,9 +5,21 @@ import argparse
 import os
 import re
 import sys
+from decimal import ROUND_HALF_UP, Decimal
 
 STAGES = ["2_floorplan", "3_place", "4_cts", "5_route", "6_final"]
 CHECKS = ["unconstrained", "unmatched", "placement", "macros", "supply", "unrouted", "opens", "drc", "setup", "hold"]
+
+# counted checks, in the words that both the gate's findings and the pending rows use
+UNITS = {
+    "unmatched": "queries that matched nothing",
+    "placement": "placement faults",
+    "macros": "illegal macros",
+    "supply": "supply pins off VDD and VSS",
+    "unrouted": "signal nets without wire",
+    "opens": "open nets",
+    "drc": "router DRC violations",
+}
 
 
 class ReportError(Exception):
@@ -39,8 +51,48 @@ def read_pending(path, level):
                 continue
             key, _, reason = line.strip().partition(" ")
             if key.startswith(prefix):
-                rows[key[len(prefix):]] = line.rstrip("\n")
+                rows[key[len(prefix):]] = (line.rstrip("\n"), reason.strip())
     return rows
+
+
+def read_bound(check, reason):
+    # A row opens its reason with the figure that it allows, up to the first colon, in the words of the gate's own
+    # finding: "WNS -32.4 ps", "3 router DRC violations", "2 unconstrained endpoints, A and B".
+    text, colon, _ = reason.partition(":")
+    if check in ("setup", "hold"):
+        match = re.fullmatch(r"WNS (-?\d+(?:\.\d+)?) ps", text)
+        if colon and match:
+            return Decimal(match.group(1))
+        raise ReportError('it must open with "WNS <slack> ps:"')
+    if check == "unconstrained":
+        match = re.fullmatch(r"(\d+) unconstrained endpoints?, (\S.*)", text)
+        if not (colon and match):
+            raise ReportError('it must open with "<count> unconstrained endpoints, <name>, <name> and <name>:"')
+        names = re.split(r",? and |, ", match.group(2))
+        if int(match.group(1)) != len(set(names)):
+            raise ReportError(f"it counts {match.group(1)} unconstrained endpoints and names {len(set(names))}")
+        return set(names)
+    match = re.fullmatch(rf"(\d+) {re.escape(UNITS[check])}", text)
+    if colon and match:
+        return int(match.group(1))
+    raise ReportError(f'it must open with "<count> {UNITS[check]}:"')
+
+
+def past_bound(check, figure, bound):
+    if check in ("setup", "hold"):
+        # Round the slack to the row's own precision first, since a row gives its figure rounded (-32.4 ps stands
+        # for -32.43 ps).
+        value = Decimal(figure)
+        if value.is_finite():
+            value = value.quantize(bound, rounding=ROUND_HALF_UP)
+        return f"worse than WNS {bound} ps" if value < bound else ""
+    if check == "unconstrained":
+        unnamed = sorted(set(figure) - bound)
+        constrained = sorted(bound - set(figure))
+        more = f" and {len(unnamed) - 5} more" if len(unnamed) > 5 else ""
+        return ", ".join(([f"{', '.join(unnamed[:5])}{more} not named"] if unnamed else []) +
+                         ([f"{', '.join(constrained)} named but constrained now"] if constrained else []))
+    return f"more than {bound}" if figure > bound else ""
 
 
 def read_values(path, required):
@@ -110,7 +162,7 @@ def check_unconstrained(path, patterns):
         total += int(counts[0])
     if total != len(endpoints):
         raise ReportError(f"{path} counts {total} unconstrained endpoints and lists {len(endpoints)}")
-    return total, endpoints[:3]
+    return endpoints
 
 
 def check_unmatched(logs, stages, patterns):
@@ -142,8 +194,8 @@ def main():
     results = {}
     errors = []
 
-    def finding(check, failed, detail):
-        results[check] = (failed, detail)
+    def finding(check, failed, detail, figure):
+        results[check] = (failed, detail, figure)
 
     try:
         patterns = read_patterns(args.patterns)
@@ -182,39 +234,42 @@ def main():
 
     guarded(["checks"], read_checks)
 
-    def counted(check, key, what):
+    def counted(check, key):
         def work():
             if not values:
                 raise ReportError(f"{checks_path} was not read")
             number = count(values, key, checks_path)
             first = values.get(f"{key}_first")
-            finding(check, number > 0, f"{number} {what}" + (f", first {first}" if number and first else ""))
+            finding(check, number > 0, f"{number} {UNITS[check]}" + (f", first {first}" if number and first else ""),
+                    number)
         guarded([check], work)
 
     # constraints
     def unconstrained():
-        number, endpoints = check_unconstrained(os.path.join(reports, f"{stage}_unconstrained.rpt"), patterns)
+        endpoints = check_unconstrained(os.path.join(reports, f"{stage}_unconstrained.rpt"), patterns)
+        number = len(endpoints)
         finding("unconstrained", number > 0,
-                f"{number} unconstrained endpoints" + (f", such as {', '.join(endpoints)}" if number else ""))
+                f"{number} unconstrained endpoints" + (f", such as {', '.join(endpoints[:3])}" if number else ""),
+                endpoints)
 
     def unmatched():
         found = check_unmatched(logs, stages, patterns)
-        finding("unmatched", bool(found), f"{len(found)} queries that matched nothing, in the logs of "
-                f"{', '.join(stages)}" + "".join(f"\n    {line}" for line in found[:10]))
+        finding("unmatched", bool(found), f"{len(found)} {UNITS['unmatched']}, in the logs of "
+                f"{', '.join(stages)}" + "".join(f"\n    {line}" for line in found[:10]), len(found))
 
     guarded(["unconstrained"], unconstrained)
     guarded(["unmatched"], unmatched)
 
     # placement, macros and supplies
     if placed:
-        counted("placement", "placement_faults", "placement faults")
-    counted("macros", "illegal_macros", "illegal macros")
-    counted("supply", "unconnected_supply_pins", "supply pins off VDD and VSS")
+        counted("placement", "placement_faults")
+    counted("macros", "illegal_macros")
+    counted("supply", "unconnected_supply_pins")
 
     # routing
     if routed:
-        counted("unrouted", "unrouted_nets", "signal nets without wire")
-        counted("opens", "open_nets", "open nets")
+        counted("unrouted", "unrouted_nets")
+        counted("opens", "open_nets")
 
         # The router writes its DRC report empty when it leaves no violation, so the count comes from the checks.
         def drc():
@@ -226,7 +281,8 @@ def main():
                 raise ReportError(f"{path} is missing")
             if number == 0 and os.path.getsize(path) > 0:
                 raise ReportError(f"{path} lists violations where the router counted none")
-            finding("drc", number > 0, f"{number} router DRC violations" + (f", listed in {path}" if number else ""))
+            finding("drc", number > 0, f"{number} {UNITS['drc']}" + (f", listed in {path}" if number else ""),
+                    number)
 
         guarded(["drc"], drc)
 
@@ -237,31 +293,41 @@ def main():
             summary = read_values(path, ["setup_wns_ps", "hold_wns_ps"])
             for check, key in (("setup", "setup_wns_ps"), ("hold", "hold_wns_ps")):
                 value = slack(summary, key, path)
-                finding(check, value < 0, f"WNS {summary[key]} ps")
+                finding(check, value < 0, f"WNS {summary[key]} ps", summary[key])
 
         guarded(["setup", "hold"], timing)
 
-    # Excuse a failure only by its own row, and fail a row that excuses nothing.
+    # Excuse a failure only by its own row and within the row's figure, and fail a row that excuses nothing.
     passed = failed = excused = 0
     for check in CHECKS:
         if check not in results:
             continue
-        is_failed, detail = results[check]
+        is_failed, detail, figure = results[check]
         summary, _, lines = detail.partition("\n")
         if not is_failed:
             passed += 1
             print(f"flow_gate: PASS {check}: {summary}", flush=True)
         elif check in pending:
-            excused += 1
-            print(f"flow_gate: PENDING {check}: {summary}, excused by this row of {args.pending}:\n"
-                  f"    {pending[check]}", flush=True)
+            row, reason = pending[check]
+            try:
+                past = past_bound(check, figure, read_bound(check, reason))
+            except ReportError as error:
+                past = f"it gives no figure that the gate reads, {error}"
+            if past:
+                failed += 1
+                print(f"flow_gate: FAIL {check}: {summary}, not excused by this row of {args.pending} ({past}):\n"
+                      f"    {row}", flush=True)
+            else:
+                excused += 1
+                print(f"flow_gate: PENDING {check}: {summary}, excused by this row of {args.pending}:\n"
+                      f"    {row}", flush=True)
         else:
             failed += 1
             print(f"flow_gate: FAIL {check}: {summary}, and {args.pending} has no row flow-{args.level}-{check}",
                   flush=True)
         if is_failed and lines:
             print(lines, flush=True)
-    for check, row in sorted(pending.items()):
+    for check, (row, _) in sorted(pending.items()):
         if check not in CHECKS:
             failed += 1
             print(f"flow_gate: FAIL pending row names no check of the gate: {row}", flush=True)
