@@ -144,10 +144,10 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of the released layouts: release 1.1 built again from its commit, the slice's functional ECO on it, and
-# the top of release 1.1 with the changed slice. SIGNOFF_RUN_ARGS goes to both whole runs, such as --record for a
-# release. The views are handed off and loaded back, and the pin order checked, before the whole runs; flat timing
-# and the own IR check of the top follow them, since they read both runs' results.
+# Sign-off of the released layouts: release 1.2 built again from its commit, the slice's functional ECO on its slice,
+# and the top of release 1.1, which release 1.2 kept, with the changed slice. SIGNOFF_RUN_ARGS goes to both whole
+# runs, such as --record for a release. The views are handed off and loaded back, and the pin order checked, before
+# the whole runs; flat timing and the own IR check of the top follow them, since they read both runs' results.
 SIGNOFF_RUN_ARGS ?=
 ECO_FLAT = FLAT_FROM=signoff FLAT_SLICE_VIEWS=$(ECO_DIR)/qm_slice/views \
   FLAT_TOP_NETLIST=build/signoff/tejat_qm_eco/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qm_slice_eco/layout/final.v \
