@@ -10,6 +10,10 @@ package qm_model_pkg;
   localparam int CELL_BYTES = LINES_PER_CELL * LINE_BYTES;
   localparam int BEAT_BYTES = BEAT_BITS / 8;
   localparam bit [15:0] LINE_MARK = 16'hC3A5;
+  localparam int BEATS_PER_LINE = LINE_BYTES / BEAT_BYTES;
+
+  // cycles within which a counter takes an event seen at the pins
+  localparam int COUNT_LAG_CYCLES = 16;
 
   // top register offsets
   localparam bit [11:0] TOP_ID = 12'h000;
@@ -227,6 +231,7 @@ package qm_model_pkg;
     longint      sop_cycle;
     longint      eop_cycle;
     longint      tx_sop_cycle;
+    longint      tx_line_cycle;
     longint      tx_eop_cycle;
 
     function new(int unsigned id, int port, int queue, int length, bit stray = 0);
@@ -295,6 +300,9 @@ package qm_model_pkg;
     longint counter_slack[COUNTERS];
     int  either_drops;
 
+    // TX_PACKETS
+    longint sent_cycles[$];
+
     // FREE_CELLS_MIN
     int  min_low;
     int  min_high;
@@ -334,6 +342,7 @@ package qm_model_pkg;
         counter[c] = 0;
         counter_slack[c] = 0;
       end
+      sent_cycles.delete();
     endfunction
 
     function void clear_counter(counter_e c);
@@ -342,6 +351,31 @@ package qm_model_pkg;
       if (c == DROP_THRESHOLD || c == DROP_RESERVE) begin
         either_drops = 0;
       end
+      if (c == TX_PACKETS) begin
+        sent_cycles.delete();
+      end
+    endfunction
+
+    // A packet is sent when its eop beat is transferred at the pins. TX_PACKETS may take it up to
+    // COUNT_LAG_CYCLES later, and never before.
+    function void packet_sent(longint now);
+      counter[TX_PACKETS]++;
+      sent_cycles.push_back(now);
+      while (sent_cycles[0] + COUNT_LAG_CYCLES < now) begin
+        void'(sent_cycles.pop_front());
+      end
+    endfunction
+
+    // least TX_PACKETS value that a read starting now may return
+    function longint sent_floor(longint now);
+      longint recent;
+      recent = 0;
+      foreach (sent_cycles[i]) begin
+        if (sent_cycles[i] + COUNT_LAG_CYCLES >= now) begin
+          recent++;
+        end
+      end
+      return counter[TX_PACKETS] - recent;
     endfunction
 
     // start and end of a QUEUE_CONFIG write as seen at the register port
