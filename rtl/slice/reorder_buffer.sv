@@ -362,25 +362,32 @@ module reorder_buffer
     skid <= beat;
   end
 
-  // Load the pin register on one clock gate, from the skid register first. tx_ready then
-  // drives only this enable, tx_valid and skid_valid. The gate is open in reset, which
-  // clears the narrow fields before the first beat.
+  // Load the pin register on one clock gate, from the skid register first. The tree clocks the gate early, so
+  // tx_ready stays off its enable and only picks the data: a beat that has not left is loaded again. The gate is
+  // open in reset, which clears the narrow fields before the first beat.
   logic  output_pending;
   logic  output_open;
   logic  output_clock;
+  beat_t output_shown;
   beat_t output_beat;
 
   assign output_pending = skid_valid || line_valid;
-  assign output_open = !tx_valid && output_pending || !rst_n || test_mode;
+  assign output_open = output_pending || tx_valid || !rst_n || test_mode;
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (tx_ready && output_pending || output_open),
+    .enable    (output_open),
     .scan_en   (scan_en),
     .gated_clk (output_clock)
   );
 
-  assign output_beat = skid_valid ? skid : beat;
+  assign output_shown.sop = tx_sop;
+  assign output_shown.eop = tx_eop;
+  assign output_shown.empty = tx_empty;
+  assign output_shown.queue_number = tx_queue;
+  assign output_shown.error = tx_error;
+  assign output_shown.data = tx_data;
+  assign output_beat = tx_valid && !tx_ready ? output_shown : skid_valid ? skid : beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
