@@ -144,17 +144,17 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of the released layouts: release 1.2 built again from its commit, the slice's functional ECO on its slice,
-# and the top of release 1.1, which release 1.2 kept, with the changed slice. SIGNOFF_RUN_ARGS goes to both whole
-# runs, such as --record for a release. The views are handed off and loaded back, and the pin order checked, before
-# the whole runs; flat timing and the own IR check of the top follow them, since they read both runs' results.
+# Sign-off of the released layouts: the slice laid out afresh, and the top of release 1.1, built again from its
+# commit, with that slice. SIGNOFF_RUN_ARGS goes to both whole runs, such as --record for a release. The views are
+# handed off and loaded back, and the pin order checked, before the whole runs; flat timing and the own IR check of
+# the top follow them, since they read both runs' results.
 SIGNOFF_RUN_ARGS ?=
 ECO_FLAT = FLAT_FROM=signoff FLAT_SLICE_VIEWS=$(ECO_DIR)/qm_slice/views \
-  FLAT_TOP_NETLIST=build/signoff/tejat_qm_eco/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qm_slice_eco/layout/final.v \
+  FLAT_TOP_NETLIST=build/signoff/tejat_qm_eco/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qm_slice/layout/final.v \
   FLAT_TOP_SPEF=build/signoff/tejat_qm_eco/parasitics/{CORNER}.spef \
-  FLAT_SLICE_SPEF=build/signoff/qm_slice_eco/parasitics/{CORNER}.spef
+  FLAT_SLICE_SPEF=build/signoff/qm_slice/parasitics/{CORNER}.spef
 ECO_IR = IR_TOP_DEF=$(ECO_DIR)/tejat_qm/6_final.def IR_SLICE_LEF=$(ECO_DIR)/qm_slice/views/qm_slice.lef \
-  IR_TOP_REPORT=build/signoff/tejat_qm_eco/report.json IR_SLICE_REPORT=build/signoff/qm_slice_eco/report.json
+  IR_TOP_REPORT=build/signoff/tejat_qm_eco/report.json IR_SLICE_REPORT=build/signoff/qm_slice/report.json
 
 signoff: clean
 	$(MAKE) synth
@@ -162,7 +162,7 @@ signoff: clean
 	@status=0; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) -k views-check pin-order-check eco-scan-shift || status=1; \
-	signoff run signoff/qm_slice_eco.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	signoff run signoff/qm_slice.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	signoff run signoff/tejat_qm_eco.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) flat-timing $(ECO_FLAT) || status=1; \
 	$(MAKE) ir-top $(ECO_IR) || status=1; \

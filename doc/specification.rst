@@ -23,7 +23,8 @@ Enqueue
 ^^^^^^^
 
 The segmenter checks each packet at its ``_sop`` beat against the admission rules given in the interface (section
-Packet admission). It then packs the 16-byte beats into 64-byte lines. A packet always starts a new cell, and a cell
+Packet admission). It registers the decision while the ``_sop`` beat waits behind the last beat of the packet
+before, and counts a cell that this last beat takes, so back-to-back packets enter at one beat a cycle. It then packs the 16-byte beats into 64-byte lines. A packet always starts a new cell, and a cell
 holds up to eight lines. The allocator hands out cell pointers from a pop prefetch buffer in front of the free-list
 FIFO. Each full line, and the packet's last line whether full or not, is put into the slice's RwD output buffer as
 a write. Its line address is the cell pointer followed by the line's index within the cell.
@@ -90,10 +91,14 @@ each with a discard threshold (description of the switch fabric, before the sect
 
 The engine issues line reads ahead, across cells, packets and queues, for as long as the reorder buffer has a free
 slot. Each read takes the next slot in order. Its DRS can come back on either CXL port and in any order, and is
-written into its slot by tag. The buffer releases lines in slot order into the TX register, from which four beats a
-line go out on the TX bus. A slot is freed when its line enters the TX register. A cell pointer goes back to the
-free list once the cell's last line has left the reorder buffer, so that a cell is never written while a read of
-it is outstanding.
+written into its slot by tag. The buffer reads the lines out in slot order, and a slot is freed as its line is read.
+A line goes into the TX line register, from which up to four beats a line go out on the TX bus, or into a held line
+register behind it while the line register is still sending. A read needs a free place one cycle ahead, so the next
+line is read before the line register's last beat leaves, and TX moves one beat a cycle while the buffer holds the
+next line. The held register gives a read that meets a DRS write to the same bank a few cycles to wait. A cell
+pointer goes back to the free list once the cell's last line has entered the TX line register, so that a cell is
+never written while a read of it is outstanding. A line that ends a cell waits in the held register while the free
+list has not yet taken the cell before it. ``TX_PACKETS`` counts each ``_eop`` beat as it is transferred on TX.
 
 Arbitration and lanes
 ^^^^^^^^^^^^^^^^^^^^^
@@ -133,7 +138,7 @@ lower, and a write to its address loads the count of that cycle. The core reset 
 through the drain window.
 
 The register is read through the slice's read multiplexer like every other. Its flip-flops are full scan, like
-all others. The change went into the routed slice of release 1.1 as a functional ECO (see `Functional ECO`_).
+all others.
 
 Levels and instances
 --------------------
@@ -151,7 +156,8 @@ Top        tejat_qm   top                          35,000         96, in the six
 The plan took ``QUEUES`` = 64, but the first synthesis gave 83,472 cells a slice at that value (run record First
 synthesis of both levels). Only the queue table depends on ``QUEUES``, and 24 is the accepted value nearest the
 planned 45,000 cells, so the planned size holds at 24. The slice RTL of commit 3bfd15a synthesizes to about 46,200
-cells. The unit sizes below are the plan's.
+cells, and that of release 1.3 to 49,103 with the reorder buffer's held line register. The unit sizes below are the
+plan's.
 
 Slice units:
 
@@ -414,31 +420,31 @@ b60c3d9      ``FREE_CELLS_MIN`` at offset 0x038 of each slice (first in e67d54e 
              which the ECO's trial missed by up to 88 ps at the ``cfg_rdata`` outputs). Software that sets the
              discard thresholds needs the lowest level of each free list, which it cannot sample often enough
              through ``FREE_CELLS``. The top's RTL and netlist are unchanged.
+dd4b823      The reorder buffer reads the next line while the line register sends, into a held line register
+             when the line register is busy, the segmenter decides a packet while its ``_sop`` beat waits behind
+             the packet before, and ``TX_PACKETS`` counts the transfer of each ``_eop`` beat. The bench's rate
+             cases failed: TX left 475 idle cycles in three 9,216-byte packets and carried 0.77 to 0.80 beats a
+             cycle with long packets on six ports, RX took 0.800 beats a cycle of back-to-back 64-byte packets,
+             and ``TX_PACKETS`` read 2 with TX held.
+6d63361      The pin register's clock gate of the reorder buffer opens without ``tx_ready``, which picks the
+             register's data instead. The fresh slice layout of dd4b823 missed setup by 13.2 ps on ``tx_ready``
+             to that gate's enable, because the tree clocks the gate about 130 ps before the port registers.
 ============ ===================================================================================================
 
-Functional ECO
-^^^^^^^^^^^^^^
+Released layouts
+^^^^^^^^^^^^^^^^
 
-Release 1.2 is release 1.1's layout with the change above made on the routed slice. Release 1.1 is built
-again from its commit (7e8d072), and the change starts from its routed slice, never from a copy.
+The slice is laid out from the start by the flow that CI runs, at the same thread count, so CI's slice layout is
+the released one. The top keeps release 1.1's layout and netlist, built again from its commit (7e8d072). Its GDS is
+merged again with the new slice, and its views are written again with the slice's timing views. The slice's
+abstract must stay as release 1.1's (``make eco-lef-check``), so that the top's wires still meet its pins, and the
+top's sign-off runs with a ``[frozen]`` table whose start is release 1.1's routed netlist.
 
-#. The changed RTL is synthesized as for a fresh layout, and its registers keep their names.
-#. The changed netlist is given the start's scan cells and chains, with the new registers stitched in by name
-   order into the chain link nearest the register block (``scripts/eco_netlist.py``).
-#. The layout takes the changed netlist on and keeps every cell that still serves. Only the registers whose
-   next state changed get new logic, and cells left without a load are swept. Every start cell is locked, and
-   fill and decap give up their sites only within 4 um along the row and two rows around each new cell.
-#. Each new cell that drives a start register is put beside it, the new cells are legalized, and only the
-   nets that changed are routed again. Setup and hold are repaired below 5 ps and 0 ps, under the start's worst
-   slack, so only the touched paths are repaired, with every start cell under dont_touch.
-#. The gaps that are left are filled again, and the slice is extracted and its views are written again.
-
-The slice's abstract must stay as it is (``make eco-lef-check``), so the top keeps release 1.1's layout and
-netlist. Its GDS is merged again with the changed slice, and its views are written again with the slice's new
-timing views. Sign-off of both levels runs on these layouts with a ``[frozen]`` table whose start is release 1.1's
-database, and ``equiv`` compares the slice with the changed RTL's netlist. The figures of the change are in the run
-record Functional ECO. CI's flow still lays out the current RTL from the start. That layout is a check of the
-flow and is not released.
+Release 1.2's slice was a functional ECO of release 1.1's routed slice (run record Functional ECO). Its scripts
+(``scripts/eco_netlist.py``, ``flow/stages/eco_function.tcl`` and the hook that the tools' notes name) stay in the
+tree and run at commit d484063 (``make eco-base eco`` there). The RTL change of release 1.3 adds 542 registers, 512
+of them behind a clock gate of their own, which a patch of the routed slice cannot give a clock tree, so the slice
+is laid out afresh (run record Release 1.3).
 
 Band height
 ^^^^^^^^^^^
