@@ -30,7 +30,7 @@ eco-base:
 
 # Lay the slice out from the start, with its views, and link it into the folder of the released layouts.
 eco-slice:
-	$(MAKE) --no-print-directory place-qm_slice route-qm_slice eco-qm_slice gds-qm_slice views-qm_slice
+	$(MAKE) --no-print-directory place-qm_slice route-qm_slice eco-qm_slice gds-qm_slice views-qm_slice scan-view-qm_slice
 	@mkdir -p $(ECO_DIR)
 	@if [ -e $(ECO_DIR)/qm_slice ] && [ ! -L $(ECO_DIR)/qm_slice ]; then \
 	  echo "eco: FAIL $(ECO_DIR)/qm_slice is a folder, not the link to the slice's layout"; exit 1; fi
