@@ -594,16 +594,30 @@ lines, spread over all queues and both groups, with TX ready always high and a C
 after a request at the pins. It reports the lowest of the twelve per-port rates (``min_port_gbps``) over a window of
 at least 20 us after the buffers settle. The goal is at least 100 Gb/s, and it stands in the top's sign-off limits.
 
-All four testbench runs pass in the simulator used by sign-off at commit 4e86926, each with ``+seed=1``. The
+The workload run also measures the rates of one port in beats a cycle, with a memory that answers 20 cycles after a
+request and returns each credit in the next cycle: three 9,216-byte packets to one queue must leave with no idle TX
+cycle after their first lines, 64-byte and 512-byte packets offered back to back must never find ``rx_ready`` low
+while the slice has room, and long packets (whole lines, 1 to 9 kB) on all six ports must leave at 0.99 or more of
+the RX rate. One-beat packets are held only to the packet rate of 64-byte packets at 100 Gb/s (0.1775 a cycle),
+since each takes a cell and a line write.
+
+All four testbench runs pass in the simulator used by sign-off at commit 6d63361, each with ``+seed=1``. The
 figures they report are:
 
-=========================== =========== ===========================================================
-Figure                      Run         Result
-=========================== =========== ===========================================================
-``min_port_gbps``           workload    104.80 Gb/s (lowest RX 104.99, lowest TX 104.80)
-``offered_cycles_per_cell`` errors      7.40 cycles, one queue offered a cell every 7.4 cycles
-``cycles_per_cell``         errors      5.46 cycles, one queue fed back to back
-``odd_port_gbps``           errors      52.66 Gb/s with 65-byte packets
-``same_cycle_returns``      errors      1,403 cycles in which both ports returned to one slice
-``read_response_cycles``    all four    about 655 to 672 cycles (595 to 611 ns) from a read to its DRS
-=========================== =========== ===========================================================
+=============================== =========== =======================================================
+Figure                          Run         Result
+=============================== =========== =======================================================
+``min_port_gbps``               workload    104.75 Gb/s (lowest RX 104.99, lowest TX 104.75)
+``rx_beats_per_cycle_64``       workload    1.000 beats a cycle, 64-byte packets back to back
+``rx_beats_per_cycle_512``      workload    1.000 beats a cycle, 512-byte packets back to back
+``rx_beats_per_cycle_one_beat`` workload    0.428 beats a cycle, one-beat packets back to back
+``tx_idle_cycles``              workload    0 in three 9,216-byte packets after their first lines
+``long_tx_beats_per_cycle``     workload    1.000 beats a cycle on the slowest of six ports (RX 1.000)
+``offered_cycles_per_cell``     errors      7.42 cycles, one queue offered a cell every 7.4 cycles
+``cycles_per_cell``             errors      5.59 cycles, one queue fed back to back
+``odd_port_gbps``               errors      53.06 Gb/s with 65-byte packets
+``same_cycle_returns``          errors      1,985 cycles in which both ports returned to one slice
+``read_response_cycles``        all four    671.4 (errors), 557.9 (resets), 1,364.7 (admission) and 470.9
+                                            (workload, with its 20-cycle memory) cycles from a read to
+                                            its DRS
+=============================== =========== =======================================================
