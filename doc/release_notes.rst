@@ -1,6 +1,71 @@
 Tejat-QM release notes
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of the slice. ``TX_PACKETS`` now counts a packet when its ``_eop`` beat is
+transferred on TX, so a read never counts a packet that has not left. TX moves one beat a cycle while the slice's
+reorder buffer holds the packet's next line and ``tx_ready`` is high, where it took five or more cycles for each line
+of four beats. RX takes back-to-back packets at one beat a cycle while the slice has room, where each packet's
+``_sop`` beat waited one cycle. No register or pin changes. The slice is laid out afresh by
+the flow that CI runs, and the top keeps release 1.1's layout and netlist (run record Release 1.3). Release 1.3 is
+built from commit 87989e8 (tag ``v1.3``).
+
+Sign-off
+^^^^^^^^
+
+The release run is one ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` from a clean checkout with ``build/``
+empty (run record Release 1.3). It ran 124 min, 25 of them rebuilding release 1.1, with other runs beside it for
+part of the time.
+
+======================================== ============================================================================
+Step                                     Result
+======================================== ============================================================================
+Slice, whole sign-off run                SIGNOFF PASS, 28 checks; setup +8.3 ps, hold +2.7 ps, 123.9 mW
+Top, whole sign-off run                  SIGNOFF OPEN, 29 checks pass, only IR open (``tool:``); ``frozen``
+                                         passing; setup +25.2 ps, hold +1.3 ps, 787.5 mW
+Top, own IR check (``make ir-top``)      PASS, 1.141% at most at a slice (2.5%), 1.534% with the slice's own (3%)
+Flat timing, both modes, SS and FF       PASS, every slice port budget in all six places, skew 89.1 ps at most
+Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
+Hand-off views loaded back               PASS at SS, TT and FF
+Pin order, scan shift of all 29 chains   PASS
+======================================== ============================================================================
+
+Changes for chip integration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* ``TX_PACKETS`` counts a packet in the cycle after its ``_eop`` beat is transferred, no longer up to two beats
+  ahead of the pins.
+* The TX and RX rates above. A TX packet's beats now follow each other without idle cycles while ``tx_ready`` is
+  high, unless a line's read from memory is late.
+* The slice has 542 more registers (18,023), 512 of them the reorder buffer's held line register. Its four scan
+  chains now hold 4,506, 4,506, 4,506 and 4,505 registers, and chains 0 to 2 of each slice no longer invert while
+  chain 3 does (Tejat-QM integration notes, section Scan and test mode).
+* The interface states more of what the block already did: each cycle with ``_credit`` high returns one credit,
+  every ``il<k>_rx_ready`` rises after the drain window, when cells are allocated and freed, how late a counter
+  counts, which link entry ``ERROR_INJECT`` damages, when a queue stops, what an access in flight at a core reset
+  does, the order of turns within a group, and when ``mgmt_clk`` may stop. The scan ports' ``func`` timing is
+  stated as the constraints hold it.
+* The pins and the abstract are those of release 1.1. The slice's timing views are new, with the mean clock arrival
+  at its port registers at 296.4 ps at SS (release 1.2: 284.0 ps).
+
+Known limits and open items
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limits of release 1.2 stand, but for the fresh layout's setup miss, which is gone: CI's slice layout is the
+released one and meets timing. The slice's scan chains are 13% longer than the plan's 4,000 registers. One-beat
+packets enter at 0.43 beats a cycle, which the bench holds only to 0.1775; what limits them past the admission
+decision was not traced. In the release run's mutants check the slice left four survivors, two of them (22 and 99)
+in the changed logic (``doc/coverage.rst``).
+
+Rebuilding it
+^^^^^^^^^^^^^
+
+From a clean checkout of ``v1.3``, run ``make signoff THREADS=14``. It rebuilds release 1.1 from commit 7e8d072 in
+``build/base/`` for the top, lays the slice out and signs off both levels. Release 1.2 is rebuilt from its own
+commit, d484063, in the same way; its functional ECO runs there.
+
 Release 1.2
 -----------
 

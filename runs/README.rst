@@ -106,6 +106,17 @@ FREE_CELLS_MIN, first route (d484063)    slice    ECO          -19.1    -0.07   
 FREE_CELLS_MIN, final (d484063)          slice    ECO          +19.4    0        +5.0      0          0      --          Functional ECO
 FREE_CELLS_MIN, final (d484063)          slice    sign-off     +22.8    --       +2.1      --         --     --          Functional ECO
 FREE_CELLS_MIN, top (d484063)            top      sign-off     +18.7    --       +8.0      --         --     --          Release 1.2
+Rates, ECO on release 1.2 (2fb39f5)      slice    ECO          -14006.2 -8325.65 -2567.6   4,231      7,651  --          Release 1.3
+Rates, fresh, scan limit (dd4b823)       slice    placement    --       --       --        --         --     --          Release 1.3
+Rates, fresh (dd4b823)                   slice    clock tree   -29.5    -0.03    +5.0      --         --     64.6%       Release 1.3
+Rates, fresh (dd4b823)                   slice    route        -13.4    -0.10    +6.3      --         --     64.9%       Release 1.3
+Rates, fresh (dd4b823)                   slice    ECO          -13.2    -0.01    +4.4      --         0      64.9%       Release 1.3
+Release 1.3 (87989e8)                    slice    placement    +59.8    0        -2.1      --         --     63.6%       Release 1.3
+Release 1.3 (87989e8)                    slice    clock tree   +4.7     0        +5.7      --         --     64.7%       Release 1.3
+Release 1.3 (87989e8)                    slice    route        +2.1     0        +5.6      --         --     64.9%       Release 1.3
+Release 1.3 (87989e8)                    slice    ECO          +3.4     0        +4.0      --         0      64.9%       Release 1.3
+Release 1.3 (87989e8)                    slice    sign-off     +8.3     --       +2.7      --         --     --          Release 1.3
+Release 1.3 (87989e8)                    top      sign-off     +25.2    --       +1.3      --         --     --          Release 1.3
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash
