@@ -443,8 +443,8 @@ top's sign-off runs with a ``[frozen]`` table whose start is release 1.1's route
 Release 1.2's slice was a functional ECO of release 1.1's routed slice (run record Functional ECO). Its scripts
 (``scripts/eco_netlist.py``, ``flow/stages/eco_function.tcl`` and the hook that the tools' notes name) stay in the
 tree and run at commit d484063 (``make eco-base eco`` there). The RTL change of release 1.3 adds 542 registers, 512
-of them behind a clock gate of their own, which a patch of the routed slice cannot give a clock tree, so the slice
-is laid out afresh (run record Release 1.3).
+of them behind a clock gate of their own, which the patch left without a clock tree, so the slice is laid out afresh
+(run record Release 1.3).
 
 Band height
 ^^^^^^^^^^^
