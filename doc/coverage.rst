@@ -31,7 +31,9 @@ lines and 448 of 448 branches in the slice.
 The top's run of commit c7ef931 (see `Mutants`_), on the RTL with ``FREE_CELLS_MIN``, reaches 1,323 of 1,325 lines
 and 585 of 586 branches with the two exclusions. What it leaves is the restart of ``FREE_CELLS_MIN`` by a write,
 which no run of that commit makes. The bench of commit d484063 writes it in every run, and the whole runs of release
-1.2 on that commit reach 100% of lines and branches at both levels with the two exclusions (run record Release 1.2).
+1.2 on that commit reach 100% of lines and branches at both levels with the two exclusions (run record Release 1.2). The whole runs of release 1.3
+(commit 87989e8), on the mended reorder buffer and segmenter, also reach 100% of lines and branches at both levels
+with the two exclusions (run record Release 1.3).
 
 On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
 the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
@@ -99,6 +101,14 @@ the read logic of ``FREE_CELLS_MIN``, caught by the ``resets`` run, takes the pl
 repeat each run with the command in its row. The whole runs of release 1.2 (commit d484063) caught the same
 numbers and left the same survivors: slice 7 and 93, top 8, 15, 21 and 90.
 
+The RTL of release 1.3 moves the slice's draw. Its whole runs (commit 87989e8) caught 28 of 30 and 18 of 20 in the
+slice, with two new survivors in the changed logic, and 27 of 30 and 19 of 20 at the top, with release 1.2's
+survivors. Mutant 22 writes every DRS's poison bit into the mark of one slot. The random poison case caught it from
+a zero start but not from sign-off's random start, because the buffer now reads a line out almost as soon as it
+arrives. Mutant 99 loses the segmenter's decision ahead while two or more beats wait in its input FIFO, which the
+rate case, with one beat in the FIFO, does not reach. The last two cases below catch both: the slice's run on commit cfeb107 (the command in the
+table's row, with ``coverage`` added) caught 29 of 30 and 19 of 20, with survivors 7 and 93.
+
 ========= ================= ================= ===============================================================
 Level     All modules       Control logic     Run
 ========= ================= ================= ===============================================================
@@ -116,7 +126,8 @@ by chance. The case of single-beat packets in the ``errors`` run now catches tha
 
 On the RTL before the freeze, the testbench of commit b2a8430 caught 25 of 30 in the slice's check (``signoff run
 signoff/qm_slice.toml --only mutants``, the same day). The first four cases below catch four of the five that
-survived then, and two of the control mutants. The last three were added after release 1.1.
+survived then, and two of the control mutants. The next three were added after release 1.1, and the last two after
+release 1.3's release run.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +154,12 @@ survived then, and two of the control mutants. The last three were added after r
    * - Single-beat packets right behind one-line packets on slices 1 to 5 (``errors``)
      - The segmenter's current cell loaded in every cycle but those that take a cell, so that a one-line packet
        writes into the next free cell (top, control, slice 4)
+   * - Every reorder slot of slice 0 filled with TX held, in two rounds four slots apart, each with a last line
+       that arrives alone with the other poison mark (``errors``)
+     - A poison mark written into one slot by every DRS, whatever the slot and the start state
+   * - 48-byte packets back to back on slice 0 once its held NDRs have stalled RX (``workload``)
+     - The segmenter's decision ahead lost while the next ``_sop`` beat waits in its input buffer, so that each
+       packet waits a cycle at the head (control)
 
 Survivors
 ^^^^^^^^^

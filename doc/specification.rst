@@ -598,10 +598,11 @@ The workload run also measures the rates of one port in beats a cycle, with a me
 request and returns each credit in the next cycle: three 9,216-byte packets to one queue must leave with no idle TX
 cycle after their first lines, 64-byte and 512-byte packets offered back to back must never find ``rx_ready`` low
 while the slice has room, and long packets (whole lines, 1 to 9 kB) on all six ports must leave at 0.99 or more of
-the RX rate. One-beat packets are held only to the packet rate of 64-byte packets at 100 Gb/s (0.1775 a cycle),
-since each takes a cell and a line write.
+the RX rate. After slice 0's held NDRs have stalled RX, 48-byte packets must enter with at most 5 refused beats in
+400 cycles, the four-beat input FIFO and the pin register. One-beat packets are held only to the packet rate of
+64-byte packets at 100 Gb/s (0.1775 a cycle), since each takes a cell and a line write.
 
-All four testbench runs pass in the simulator used by sign-off at commit 6d63361, each with ``+seed=1``. The
+All four testbench runs pass in the simulator used by sign-off at commit cfeb107, each with ``+seed=1``. The
 figures they report are:
 
 =============================== =========== =======================================================
@@ -611,13 +612,14 @@ Figure                          Run         Result
 ``rx_beats_per_cycle_64``       workload    1.000 beats a cycle, 64-byte packets back to back
 ``rx_beats_per_cycle_512``      workload    1.000 beats a cycle, 512-byte packets back to back
 ``rx_beats_per_cycle_one_beat`` workload    0.428 beats a cycle, one-beat packets back to back
+``rx_beats_per_cycle_48``       workload    1.000 beats a cycle, 48-byte packets after an RX stall
 ``tx_idle_cycles``              workload    0 in three 9,216-byte packets after their first lines
 ``long_tx_beats_per_cycle``     workload    1.000 beats a cycle on the slowest of six ports (RX 1.000)
 ``offered_cycles_per_cell``     errors      7.42 cycles, one queue offered a cell every 7.4 cycles
 ``cycles_per_cell``             errors      5.59 cycles, one queue fed back to back
 ``odd_port_gbps``               errors      53.06 Gb/s with 65-byte packets
-``same_cycle_returns``          errors      1,985 cycles in which both ports returned to one slice
-``read_response_cycles``        all four    671.4 (errors), 557.9 (resets), 1,364.7 (admission) and 470.9
+``same_cycle_returns``          errors      2,207 cycles in which both ports returned to one slice
+``read_response_cycles``        all four    642.2 (errors), 557.9 (resets), 1,364.7 (admission) and 471.4
                                             (workload, with its 20-cycle memory) cycles from a read to
                                             its DRS
 =============================== =========== =======================================================
