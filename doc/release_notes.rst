@@ -56,8 +56,9 @@ Known limits and open items
 The limits of release 1.2 stand, but for the fresh layout's setup miss, which is gone: CI's slice layout is the
 released one and meets timing. The slice's scan chains are 13% longer than the plan's 4,000 registers. One-beat
 packets enter at 0.43 beats a cycle, which the bench holds only to 0.1775; what limits them past the admission
-decision was not traced. In the release run's mutants check the slice left four survivors, two of them (22 and 99)
-in the changed logic (``doc/coverage.rst``).
+decision was not traced, nor what holds 32-byte and 80-byte packets to 0.80 and 0.83 in probe runs. In the release
+run's mutants check the slice left four survivors, two of them (22 and 99) in the changed logic; cases added after
+the release run, on commit cfeb107, catch both (``doc/coverage.rst``).
 
 Rebuilding it
 ^^^^^^^^^^^^^
