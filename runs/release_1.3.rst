@@ -165,6 +165,18 @@ Mutants, slice / top                     29 and 19 / 27 and 19    28 and 18 / 27
 Bench cycles a cell, one queue           5.62                     5.59
 ======================================== ======================== ========================
 
+CI on the same layouts
+----------------------
+
+CI's run of commit d45ff78 (``.ci/run`` from a clean checkout with an empty ``HOME``, ``make test THREADS=14``)
+passed all 21 steps in 33 min. Its flow laid out the same slice as the release run, with the same final DEF
+checksum, and a fresh top that is not released, which met setup by +27.6 ps and hold by +16.0 ps in the flow with
+no router DRC violation. The flow gate passed both levels with the top's unconstrained row alone pending::
+
+    flow_gate: qm_slice at 6_final: 10 passed, 0 pending, 0 failed
+    flow_gate: tejat_qm at 6_final: 9 passed, 1 pending, 0 failed
+    register_stages: PASS at most 4 stages each way and a head advance within 5 cycles
+
 Pictures
 --------
 
