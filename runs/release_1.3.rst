@@ -121,6 +121,18 @@ The top's whole run ends in SIGNOFF OPEN, with only its IR check open on its ``t
     figures: ... power_mw=787.48 period_ns=0.909 setup_slack_ns=0.025169 hold_slack_ns=0.001261 ...
     SIGNOFF OPEN tejat_qm_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
+The top's hold fell from +8.0 to +1.3 ps at FF. Its worst path runs from the pin ``il0_rx_data[49]``, through one
+input buffer, into ``u_slice0``, whose FF view asks 151.0 ps of hold at ``rx_data`` against the slice's clock pin::
+
+                    0.0437    0.0123    0.3997 v u_slice0/rx_data[49] (qm_slice)
+                              0.0021    0.2394 ^ u_slice0/clk (qm_slice)
+                              0.1510    0.3984   library hold time
+                                        0.0013   slack (MET)
+
+The new slice's clock reaches its port registers at a mean of 184.7 ps at FF, against 179.4 ps for release 1.2's
+slice, which raises the hold it asks at its inputs. Release 1.2's worst hold path was not kept, so the two runs'
+paths were not compared.
+
 Coverage reached 100% of lines and branches at both levels with the two excluded guards. Mutants: the slice caught
 28 of 30 and 18 of 20 (survivors 7, 22, 93 and 99), the top 27 of 30 and 19 of 20 (survivors 8, 15, 21 and 90, as
 in release 1.2). Mutant 22 writes every DRS's poison bit into the mark of one slot (74). The case of 512 one-line
