@@ -30,6 +30,7 @@ Flat timing, both modes, SS and FF       PASS, every slice port budget in all si
 Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
 Hand-off views loaded back               PASS at SS, TT and FF
 Pin order, scan shift of all 29 chains   PASS
+``signoff run --release``                slice SIGNOFF PASS, record passing; the top's was not run
 ======================================== ============================================================================
 
 Changes for chip integration

@@ -152,7 +152,16 @@ places::
 
 (columns shortened from the report, all in ps). ``make ir-top`` passed: 1.141% at most at a slice (``u_slice1``,
 VSS), 1.534% with the slice's own 0.39%. The figures of both whole runs are in ``runs/signoff.csv`` under
-``qm_slice`` and ``tejat_qm_eco``. ``signoff run --release`` was not run on release 1.3.
+``qm_slice`` and ``tejat_qm_eco``.
+
+The slice's ``signoff run --release`` ran after the release run, in its checkout and build, beside CI's run of
+555cacb, in about 35 min, and ends in SIGNOFF PASS with its record check::
+
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's was not run, since its IR check's ``tool:`` row fails there by the release bars, as in releases 1.0 to
+1.2.
 
 Against release 1.2
 -------------------
@@ -180,7 +189,8 @@ Bench cycles a cell, one queue           5.62                     5.59
 CI on the same layouts
 ----------------------
 
-CI's run of commit d45ff78 (``.ci/run`` from a clean checkout with an empty ``HOME``, ``make test THREADS=14``)
+CI's run of commit 555cacb, with the bench cases added after the release run, also passed all 21 steps, in 33
+min. CI's run of commit d45ff78 (``.ci/run`` from a clean checkout with an empty ``HOME``, ``make test THREADS=14``)
 passed all 21 steps in 33 min. Its flow laid out the same slice as the release run, with the same final DEF
 checksum, and a fresh top that is not released, which met setup by +27.6 ps and hold by +16.0 ps in the flow with
 no router DRC violation. The flow gate passed both levels with the top's unconstrained row alone pending::
