@@ -7,8 +7,8 @@ Release 1.3
 Release 1.3 mends three faults of the slice. ``TX_PACKETS`` now counts a packet when its ``_eop`` beat is
 transferred on TX, so a read never counts a packet that has not left. TX moves one beat a cycle while the slice's
 reorder buffer holds the packet's next line and ``tx_ready`` is high, where it took five or more cycles for each line
-of four beats. RX takes back-to-back packets at one beat a cycle while the slice has room, where each packet's
-``_sop`` beat waited one cycle. No register or pin changes. The slice is laid out afresh by
+of four beats. RX no longer loses a cycle at each packet's ``_sop`` beat, so back-to-back packets enter at one
+beat a cycle where the slice's line writes allow it (specification, Enqueue). No register or pin changes. The slice is laid out afresh by
 the flow that CI runs, and the top keeps release 1.1's layout and netlist (run record Release 1.3). Release 1.3 is
 built from commit 87989e8 (tag ``v1.3``).
 
@@ -56,8 +56,8 @@ Known limits and open items
 
 The limits of release 1.2 stand, but for the fresh layout's setup miss, which is gone: CI's slice layout is the
 released one and meets timing. The slice's scan chains are 13% longer than the plan's 4,000 registers. One-beat
-packets enter at 0.43 beats a cycle, which the bench holds only to 0.1775; what limits them past the admission
-decision was not traced, nor what holds 32-byte and 80-byte packets to 0.80 and 0.83 in probe runs. In the release
+packets enter at 0.43 beats a cycle, which the bench holds only to 0.1775, and 32-byte and 80-byte packets at 0.80
+and 0.83 in probe runs, since the slice's four line writes wait for their grants (specification, Enqueue). In the release
 run's mutants check the slice left four survivors, two of them (22 and 99) in the changed logic; cases added after
 the release run, on commit cfeb107, catch both (``doc/coverage.rst``).
 

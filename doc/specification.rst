@@ -24,7 +24,12 @@ Enqueue
 
 The segmenter checks each packet at its ``_sop`` beat against the admission rules given in the interface (section
 Packet admission). It registers the decision while the ``_sop`` beat waits behind the last beat of the packet
-before, and counts a cell that this last beat takes, so back-to-back packets enter at one beat a cycle. It then packs the 16-byte beats into 64-byte lines. A packet always starts a new cell, and a cell
+before, and counts a cell that this last beat takes, so the decision costs no cycle. Each line write waits in the
+four-entry RwD output buffer until the top grants it, about nine cycles later, and the segmenter takes no beat while
+all four entries are in use. Back-to-back packets enter at one beat a cycle when they need a line write for three
+beats or more. Packets of up to 32 bytes, and of 65 to 80 bytes, enter more slowly (one-beat packets at 0.44 beats a
+cycle, 32-byte packets at 0.80 and 80-byte packets at 0.83, with one port in use and a 20-cycle memory). It then
+packs the 16-byte beats into 64-byte lines. A packet always starts a new cell, and a cell
 holds up to eight lines. The allocator hands out cell pointers from a pop prefetch buffer in front of the free-list
 FIFO. Each full line, and the packet's last line whether full or not, is put into the slice's RwD output buffer as
 a write. Its line address is the cell pointer followed by the line's index within the cell.
