@@ -605,7 +605,10 @@ cycle after their first lines, 64-byte and 512-byte packets offered back to back
 while the slice has room, and long packets (whole lines, 1 to 9 kB) on all six ports must leave at 0.99 or more of
 the RX rate. After slice 0's held NDRs have stalled RX, 48-byte packets must enter with at most 5 refused beats in
 400 cycles, the four-beat input FIFO and the pin register. One-beat packets are held only to the packet rate of
-64-byte packets at 100 Gb/s (0.1775 a cycle), since each takes a cell and a line write.
+64-byte packets at 100 Gb/s (0.1775 a cycle), since each takes a cell and a line write. Slice 0 also stores 700
+packets of 65 to 80 bytes (a full line and a one-beat last line each) while ``tx_ready`` is held low, and when
+``tx_ready`` rises 2,000 cycles after their writes have completed, TX must leave no idle cycle in the 1,000 cycles
+that start with its first beat.
 
 All four testbench runs pass in the simulator used by sign-off at commit cfeb107, each with ``+seed=1``. The
 figures they report are:
