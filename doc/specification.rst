@@ -97,13 +97,15 @@ each with a discard threshold (description of the switch fabric, before the sect
 The engine issues line reads ahead, across cells, packets and queues, for as long as the reorder buffer has a free
 slot. Each read takes the next slot in order. Its DRS can come back on either CXL port and in any order, and is
 written into its slot by tag. The buffer reads the lines out in slot order, and a slot is freed as its line is read.
-A line goes into the TX line register, from which up to four beats a line go out on the TX bus, or into a held line
-register behind it while the line register is still sending. A read needs a free place one cycle ahead, so the next
-line is read before the line register's last beat leaves, and TX moves one beat a cycle while the buffer holds the
-next line. The held register gives a read that meets a DRS write to the same bank a few cycles to wait. A cell
-pointer goes back to the free list once the cell's last line has entered the TX line register, so that a cell is
-never written while a read of it is outstanding. A line that ends a cell waits in the held register while the free
-list has not yet taken the cell before it. ``TX_PACKETS`` counts each ``_eop`` beat as it is transferred on TX.
+A line goes into the TX line register, from which up to four beats a line go out on the TX bus, or into one of two
+held line registers behind it while the line register is still sending. A read needs a held register that is free
+after the current cycle's load, so the next line is read while the line register and one held register are busy,
+and TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too. A read that meets
+a DRS write to the same bank waits a cycle, which the second held register covers. A cell pointer goes back to the
+free list once the cell's last line has entered the TX line register, so that a cell is never written while a read
+of it is outstanding. The release queue holds two cells for the free list, which takes no cell for one cycle after
+every eight while it writes them as a word, and a line that ends a cell waits in its held register only while both
+entries are full. ``TX_PACKETS`` counts each ``_eop`` beat as it is transferred on TX.
 
 Arbitration and lanes
 ^^^^^^^^^^^^^^^^^^^^^

@@ -53,9 +53,9 @@ set scan_enable_fanout 64
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk 4}
-# Four chains of 18,023 flops hold up to 4,506 each, 13% over the 4,000 budgeted, since the reorder buffer's held
-# line register added 512 flops, so the limit stands at 4,600.
-set scan_max_flops 4600
+# Four chains of 18,585 flops hold up to 4,647 each, 16% over the 4,000 budgeted, since the reorder buffer's two held
+# line registers added 1,024 flops, so the limit stands at 4,800.
+set scan_max_flops 4800
 set synchronizer_first_stages {*first_stage* *release_stages*0*}
 
 # placement

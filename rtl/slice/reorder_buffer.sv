@@ -162,26 +162,32 @@ module reorder_buffer
     );
   end
 
-  // track the TX line register and the line held behind it
+  // track the TX line register and the two lines held behind it
   logic                   line_valid;
   logic                   line_final_beat;
   logic                   line_free;
   logic                   line_load;
   logic                   read_pending;
-  logic                   held_valid;
+  logic [1:0]             held_valid;
+  logic                   held_head;
+  logic                   held_write;
+  logic                   held_any;
   logic                   held_load;
+  logic                   fetch_room;
   logic                   move;
   logic                   skid_valid;
-  logic                   release_busy;
+  logic                   release_full;
 
-  // The line register frees in the cycle in which its final beat moves. A fetched line lands there, or in the held
-  // line register while the line register is busy, so a fetch needs only one free place a cycle ahead. A line that
-  // ends a cell waits in the held register while the previous cell's release is not taken.
+  // A fetched line lands in the line register or in a held register a cycle later, so a fetch needs a held
+  // register that is free after this cycle's load. With two of them, the next line can be read while the line
+  // register and one held register are busy, and a read that meets a DRS write to its bank has cycles to wait.
   assign move = line_valid && !skid_valid;
   assign line_free = !line_valid || move && line_final_beat;
-  assign fetch = arrived[release_slot]
-                 && (line_free && !release_busy || !read_pending && !held_valid)
-                 && !(drs_valid && drs_slot[0] == release_slot[0]);
+  assign held_any = |held_valid;
+  assign fetch_room = !held_any
+                      || ^held_valid && (!read_pending || line_load)
+                      || &held_valid && !read_pending && line_load;
+  assign fetch = arrived[release_slot] && fetch_room && !(drs_valid && drs_slot[0] == release_slot[0]);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -215,43 +221,61 @@ module reorder_buffer
     end
   end
 
-  // hold a fetched line while the line register is busy
+  // hold fetched lines in order while the line register is busy
   logic                   source_valid;
   meta_t                  source_meta;
   logic                   source_poisoned;
-  meta_t                  held_meta;
-  logic                   held_poisoned;
-  logic                   held_clock;
-  logic [3:0][BEAT_BITS-1:0] held_line;
+  meta_t [1:0]            held_meta;
+  logic [1:0]             held_poisoned;
+  logic [1:0][3:0][BEAT_BITS-1:0] held_line;
 
-  assign release_busy = release_valid && !release_ready;
-  assign source_valid = held_valid || read_pending;
-  assign source_meta = held_valid ? held_meta : fetch_meta;
-  assign source_poisoned = held_valid ? held_poisoned : fetch_poisoned;
-  assign line_load = line_free && source_valid && !(release_busy && source_meta.cell_end);
-  assign held_load = read_pending && !(line_load && !held_valid);
+  assign source_valid = held_any || read_pending;
+  assign source_meta = held_any ? held_meta[held_head] : fetch_meta;
+  assign source_poisoned = held_any ? held_poisoned[held_head] : fetch_poisoned;
+  assign line_load = line_free && source_valid && !(release_full && source_meta.cell_end);
+  assign held_load = read_pending && !(line_load && !held_any);
+  assign held_write = held_valid[held_head] ? !held_head : held_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
+      held_valid <= '0;
+      held_head <= 1'b0;
     end else begin
-      held_valid <= held_load || held_valid && !line_load;
-    end
-    if (held_load) begin
-      held_meta <= fetch_meta;
-      held_poisoned <= fetch_poisoned;
+      for (int h = 0; h < 2; h++) begin
+        if (held_load && held_write == h[0]) begin
+          held_valid[h] <= 1'b1;
+        end else if (line_load && held_any && held_head == h[0]) begin
+          held_valid[h] <= 1'b0;
+        end
+      end
+      if (line_load && held_any) begin
+        held_head <= !held_head;
+      end
     end
   end
 
-  clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    (held_load || test_mode),
-    .scan_en   (scan_en),
-    .gated_clk (held_clock)
-  );
+  for (genvar h = 0; h < 2; h++) begin : g_held
+    logic                      held_clock;
+    meta_t                     entry_meta;
+    logic                      entry_poisoned;
+    logic [3:0][BEAT_BITS-1:0] entry_line;
 
-  always_ff @(posedge held_clock) begin
-    held_line <= bank_read_data[fetch_bank];
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (held_load && held_write == h[0] || test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      entry_meta <= fetch_meta;
+      entry_poisoned <= fetch_poisoned;
+      entry_line <= bank_read_data[fetch_bank];
+    end
+
+    assign held_meta[h] = entry_meta;
+    assign held_poisoned[h] = entry_poisoned;
+    assign held_line[h] = entry_line;
   end
 
   // load the TX line register
@@ -266,7 +290,7 @@ module reorder_buffer
   );
 
   always_ff @(posedge line_clock) begin
-    line <= held_valid ? held_line : bank_read_data[fetch_bank];
+    line <= held_any ? held_line[held_head] : bank_read_data[fetch_bank];
   end
 
   // cut the line into beats and collect the packet error
@@ -312,18 +336,35 @@ module reorder_buffer
     end
   end
 
-  // release the cell once its last line is in the line register
+  // Release a cell once its last line is in the line register. A second entry takes the next cell while the
+  // allocator refuses one, so that a line that ends a cell waits only while both are full.
+  logic                   release_next_valid;
+  logic [CELL_W-1:0]      release_next_cell;
+  logic [QUEUE_W-1:0]     release_next_queue;
+  logic                   release_add;
+  logic                   release_shift;
+
+  assign release_full = release_next_valid && !release_ready;
+  assign release_add = line_load && source_meta.cell_end;
+  assign release_shift = !release_valid || release_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-    end else if (line_load && source_meta.cell_end) begin
-      release_valid <= 1'b1;
-    end else if (release_ready) begin
-      release_valid <= 1'b0;
+      release_next_valid <= 1'b0;
+    end else if (release_shift) begin
+      release_valid <= release_next_valid || release_add;
+      release_next_valid <= release_next_valid && release_add;
+    end else begin
+      release_next_valid <= release_next_valid || release_add;
     end
-    if (line_load && source_meta.cell_end) begin
-      release_cell <= source_meta.cell_pointer;
-      release_queue <= source_meta.queue_number;
+    if (release_shift) begin
+      release_cell <= release_next_valid ? release_next_cell : source_meta.cell_pointer;
+      release_queue <= release_next_valid ? release_next_queue : source_meta.queue_number;
+    end
+    if (release_add && (release_shift ? release_next_valid : !release_next_valid)) begin
+      release_next_cell <= source_meta.cell_pointer;
+      release_next_queue <= source_meta.queue_number;
     end
   end
 
@@ -438,6 +479,13 @@ module reorder_buffer
     end
     if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  // check that a fetched line never overwrites a held one
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && held_load) begin
+      assert (!held_valid[held_write]);
     end
   end
 
