@@ -610,7 +610,9 @@ the RX rate. After slice 0's held NDRs have stalled RX, 48-byte packets must ent
 64-byte packets at 100 Gb/s (0.1775 a cycle), since each takes a cell and a line write. Slice 0 also stores 700
 packets of 65 to 80 bytes (a full line and a one-beat last line each) while ``tx_ready`` is held low, and when
 ``tx_ready`` rises 2,000 cycles after their writes have completed, TX must leave no idle cycle in the 1,000 cycles
-that start with its first beat.
+that start with its first beat. It then stores 300 packets of 129 to 144, 1 to 16 and 49 to 64 bytes in turn, on
+slow queues so that they leave in order and three cells end on consecutive TX cycles, and TX must again leave no
+idle cycle in the 1,000 cycles from its first beat.
 
 All four testbench runs pass in the simulator used by sign-off at commit cfeb107, each with ``+seed=1``. The
 figures they report are:
