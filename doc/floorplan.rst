@@ -385,12 +385,12 @@ inverted output, so a chain inverts at every flop.
 ========= ===================== ===================================
 Chain     Flops                 Scan ports
 ========= ===================== ===================================
-0 to 3    4,506, 4,506, 4,506,  ``scan_in[k]`` to ``scan_out[k]``
-          4,505
+0 to 3    4,647, 4,647, 4,647,  ``scan_in[k]`` to ``scan_out[k]``
+          4,644
 ========= ===================== ===================================
 
-The chains are 13% longer than the plan's 4,000 flops, because the reorder buffer's held line register added 512
-flops to the slice. The flow's limit is 4,600 a chain.
+The chains are 16% longer than the plan's 4,000 flops, because the reorder buffer's two held line registers added
+1,024 flops to the slice. The flow's limit is 4,800 a chain.
 
 The macros are taken off the clock before the tree is built, because the tree builder would give them a tree of
 their own. Each macro then gets a clock buffer beside its clock pin, fed from the buffer tree of its own clock net at

@@ -183,7 +183,7 @@ TT     481.3 ps                103.5 ps                   617.9 ps
 FF     390.5 ps                85.3 ps                    510.4 ps
 ====== ======================= ========================== ==========================
 
-These are the figures of release 1.1 (commit 7e8d072), which releases 1.2 and 1.3 measure again with their own
+These are the figures of release 1.1 (commit 7e8d072), which releases 1.2 to 1.4 measure again with their own
 slices. Its designed clock trunk brings ``clk`` to the top's
 registers 162.5 ps earlier at SS than release 1.0 did, so the controllers' clock phase changes with the release:
 take the figures and the per-corner constraints of the release that you integrate. The arrival of ``clk`` at SS is
@@ -368,15 +368,14 @@ Scan and test mode
 
 The block has 29 scan chains, each within one clock domain, so no lockup latches are needed. ASAP7 scan flops have
 an inverted output, so a chain inverts at each flop, and the buffers and inverters on a chain decide whether it
-inverts as a whole. The lengths below were traced from the final netlists of release 1.3, and a shift simulation
-through every chain of the final top passes there (run record Release 1.3). Release 1.3 lays the slice out afresh
-with 542 more registers, so each slice chain changed its registers, its length and, for all four, whether it
-inverts.
+inverts as a whole. The lengths below were traced from the final netlists of release 1.4, and a shift simulation
+through every chain of the final top passes there (run record Release 1.4). Release 1.4 lays the slice out afresh
+with 562 more registers, so each slice chain changed its registers and its length, and chains 0 to 2 now invert.
 
 ============================ ======================= ============ ============================ ===================
 Chains                       Ports                   Clock        Length (registers)           Inverting
 ============================ ======================= ============ ============================ ===================
-Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,506, 4,506, 4,506, 4,505   no, no, no, yes
+Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,647, 4,647, 4,647, 4,644   yes, yes, yes, no
 Top core, 4                  ``scan_in[27:24]``      ``clk``      3,670, 3,670, 3,670, 3,669   no, no, no, yes
 Management, 1                ``scan_in[28]``         ``mgmt_clk`` 167                          yes
 ============================ ======================= ============ ============================ ===================

@@ -436,6 +436,10 @@ dd4b823      The reorder buffer reads the next line while the line register send
 6d63361      The pin register's clock gate of the reorder buffer opens without ``tx_ready``, which picks the
              register's data instead. The fresh slice layout of dd4b823 missed setup by 13.2 ps on ``tx_ready``
              to that gate's enable, because the tree clocks the gate about 130 ps before the port registers.
+dde0499      The reorder buffer has two held line registers and a release queue of two cells. The bench's case of
+             700 stored packets of 65 to 80 bytes left an idle TX cycle after each packet (0.845 beats a cycle),
+             because a read behind a held line of one beat had a single cycle, which a DRS write to the same bank
+             took.
 ============ ===================================================================================================
 
 Released layouts
@@ -449,9 +453,9 @@ top's sign-off runs with a ``[frozen]`` table whose start is release 1.1's route
 
 Release 1.2's slice was a functional ECO of release 1.1's routed slice (run record Functional ECO). Its scripts
 (``scripts/eco_netlist.py``, ``flow/stages/eco_function.tcl`` and the hook that the tools' notes name) stay in the
-tree and run at commit d484063 (``make eco-base eco`` there). The RTL change of release 1.3 adds 542 registers, 512
-of them behind a clock gate of their own, which the patch left without a clock tree, so the slice is laid out afresh
-(run record Release 1.3).
+tree and run at commit d484063 (``make eco-base eco`` there). From release 1.3 on, the slice is laid out afresh with
+each RTL change, because that of release 1.3 added 542 registers behind a clock gate of their own, which the patch
+left without a clock tree (run record Release 1.3).
 
 Band height
 ^^^^^^^^^^^
@@ -614,24 +618,28 @@ that start with its first beat. It then stores 300 packets of 129 to 144, 1 to 1
 slow queues so that they leave in order and three cells end on consecutive TX cycles, and TX must again leave no
 idle cycle in the 1,000 cycles from its first beat.
 
-All four testbench runs pass in the simulator used by sign-off at commit cfeb107, each with ``+seed=1``. The
+All four testbench runs pass in the simulator used by sign-off at commit 47f554a, each with ``+seed=1``. The
 figures they report are:
 
-=============================== =========== =======================================================
-Figure                          Run         Result
-=============================== =========== =======================================================
-``min_port_gbps``               workload    104.75 Gb/s (lowest RX 104.99, lowest TX 104.75)
-``rx_beats_per_cycle_64``       workload    1.000 beats a cycle, 64-byte packets back to back
-``rx_beats_per_cycle_512``      workload    1.000 beats a cycle, 512-byte packets back to back
-``rx_beats_per_cycle_one_beat`` workload    0.428 beats a cycle, one-beat packets back to back
-``rx_beats_per_cycle_48``       workload    1.000 beats a cycle, 48-byte packets after an RX stall
-``tx_idle_cycles``              workload    0 in three 9,216-byte packets after their first lines
-``long_tx_beats_per_cycle``     workload    1.000 beats a cycle on the slowest of six ports (RX 1.000)
-``offered_cycles_per_cell``     errors      7.42 cycles, one queue offered a cell every 7.4 cycles
-``cycles_per_cell``             errors      5.59 cycles, one queue fed back to back
-``odd_port_gbps``               errors      53.06 Gb/s with 65-byte packets
-``same_cycle_returns``          errors      2,207 cycles in which both ports returned to one slice
-``read_response_cycles``        all four    642.2 (errors), 557.9 (resets), 1,364.7 (admission) and 471.4
-                                            (workload, with its 20-cycle memory) cycles from a read to
-                                            its DRS
-=============================== =========== =======================================================
+=================================== =========== =============================================================
+Figure                              Run         Result
+=================================== =========== =============================================================
+``min_port_gbps``                   workload    104.70 Gb/s (lowest RX 105.00, lowest TX 104.70)
+``rx_beats_per_cycle_64``           workload    1.000 beats a cycle, 64-byte packets back to back
+``rx_beats_per_cycle_512``          workload    1.000 beats a cycle, 512-byte packets back to back
+``rx_beats_per_cycle_one_beat``     workload    0.426 beats a cycle, one-beat packets back to back
+``rx_beats_per_cycle_48``           workload    1.000 beats a cycle, 48-byte packets after an RX stall
+``tx_idle_cycles``                  workload    0 in three 9,216-byte packets after their first lines
+``stored_short_tx_beats_per_cycle`` workload    1.000 beats a cycle, no idle cycle, stored 65 to 80-byte
+                                                packets
+``stored_mixed_tx_beats_per_cycle`` workload    1.000 beats a cycle, no idle cycle, stored packets whose
+                                                cells end on consecutive cycles
+``long_tx_beats_per_cycle``         workload    1.000 beats a cycle on the slowest of six ports (RX 0.999)
+``offered_cycles_per_cell``         errors      7.42 cycles, one queue offered a cell every 7.4 cycles
+``cycles_per_cell``                 errors      5.59 cycles, one queue fed back to back
+``odd_port_gbps``                   errors      53.06 Gb/s with 65-byte packets
+``same_cycle_returns``              errors      2,187 cycles in which both ports returned to one slice
+``read_response_cycles``            all four    642.2 (errors), 557.9 (resets), 1,364.3 (admission) and 447.1
+                                                (workload, with its 20-cycle memory) cycles from a read to
+                                                its DRS
+=================================== =========== =============================================================
