@@ -71,6 +71,11 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+# Leaves of up to 48 sinks within 100 um keep the tree at seven to nine levels, so that the port registers are
+# clocked when release 1.1's were, which the frozen top is balanced to. The builder's own clusters took ten to twelve
+# levels and 37 ps more at FF.
+set clock_cluster_size 48
+set clock_cluster_diameter 100
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 0.0

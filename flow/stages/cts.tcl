@@ -27,7 +27,8 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/cts.tcl]} {
 
 # build the tree
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable {*}$cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Return the net at the top of the chain of buffers above a net.
