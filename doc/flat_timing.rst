@@ -178,6 +178,27 @@ of the loop through these registers sets the rate at which one queue advances. T
 forwarding of its own pending writes skip the link memory or the table's registers, so they can only shorten a
 turn.
 
+Release 1.4
+-----------
+
+The release run of release 1.4 (commit e324932, run record Release 1.4) timed sign-off's own netlists and
+parasitics of both levels, with release 1.1's top and the slice laid out afresh:
+
+====== ======= ====== ====== =========== ============ =========== ============ ====== ======
+Corner Mode    Setup  Hold   Interlaken  Interlaken   Station in  Station out  Scan   Skew
+                             in          out
+====== ======= ====== ====== =========== ============ =========== ============ ====== ======
+SS     func    +13.7  +21.0  579.6       600.2        493.6       570.3        --     65.1
+SS     shift   +283.5 +21.0  2,219.6     2,244.5      493.6       570.3        2857.1 --
+FF     func    +183.9 +1.7   529.3       569.2        313.9       386.9        --     77.7
+FF     shift   +548.1 +3.4   2,169.3     2,211.9      313.9       386.9        2518.1 --
+====== ======= ====== ====== =========== ============ =========== ============ ====== ======
+
+Setup and hold are met everywhere, but the judge fails one budget at FF in ``func``: the Interlaken output
+minimum of ``u_slice2`` is -0.5 ps against 0 ps, at ``u_slice2/tx_data[46]``, whose path to ``il2_tx_data[46]``
+meets hold by +7.8 ps. The slice's port registers arrive earlier at FF than release 1.3's, which this figure counts
+against the top's part of the path. It is open (run record Release 1.4).
+
 Release 1.1
 -----------
 

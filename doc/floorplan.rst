@@ -392,6 +392,10 @@ Chain     Flops                 Scan ports
 The chains are 16% longer than the plan's 4,000 flops, because the reorder buffer's two held line registers added
 1,024 flops to the slice. The flow's limit is 4,800 a chain.
 
+The tree's leaves take up to 48 registers within 100 um, which keeps the tree at seven to nine levels. With the
+tree builder's own smaller clusters, the 18,585 registers took nine to twelve levels and reached the port registers
+37 ps later at FF than the top's frozen tree allows for (run record Release 1.4).
+
 The macros are taken off the clock before the tree is built, because the tree builder would give them a tree of
 their own. Each macro then gets a clock buffer beside its clock pin, fed from the buffer tree of its own clock net at
 the leaf nearest the foot of its pin edge. The clock pin stands at the far end of the pin edge, 84 um from the logic,
@@ -400,6 +404,6 @@ and carries 25 fF.
 The timing views for the top are written from the routed slice with its extracted parasitics, one session a corner,
 from the functional constraints without their driving cells: ``build/qm_slice/views/qm_slice.lef``,
 ``qm_slice.ss.lib``, ``qm_slice.tt.lib`` and ``qm_slice.ff.lib`` (``make views-qm_slice``). The typical view is
-written because sign-off reads one for every hardened block. The views carry the slice's clock latency, about
-254 ps at SS and 159 ps at FF. ``make views-qm_slice VIEWS_STAGE=3_place`` writes them from the placement instead,
+written because sign-off reads one for every hardened block. The views carry the slice's clock latency, a mean of 279.5 ps at SS and
+175.5 ps at FF at the port registers in release 1.4. ``make views-qm_slice VIEWS_STAGE=3_place`` writes them from the placement instead,
 with ideal clocks, for a top that must start before the slice is routed.

@@ -1,6 +1,69 @@
 Tejat-QM release notes
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of the slice: TX left an idle cycle after a line of one beat whenever the read of the
+line after it met a DRS write to the same bank, as with stored packets of 65 to 80 bytes, which left at 0.845
+beats a cycle. The reorder buffer now has two held line registers behind the TX line register and a release queue
+of two cells, so TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too
+(specification, Dequeue and reorder). No register or pin changes. The slice is laid out afresh by the flow that CI
+runs, with a clock tree whose port registers are clocked when release 1.1's were, and the top keeps release 1.1's
+layout and netlist (run record Release 1.4). Release 1.4 is built from commit e324932 (tag ``v1.4``).
+
+Sign-off
+^^^^^^^^
+
+The release run is one ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` from a checkout whose ``build/`` held
+only release 1.1, built beforehand by ``make eco-base`` (run record Release 1.4). It ran 96 min and ended with
+status 1, on one budget of flat timing.
+
+======================================== ============================================================================
+Step                                     Result
+======================================== ============================================================================
+Slice, whole sign-off run                SIGNOFF PASS, 28 checks; setup +22.8 ps, hold +3.4 ps, 123.5 mW
+Top, whole sign-off run                  SIGNOFF OPEN, 29 checks pass, only IR open (``tool:``); ``frozen``
+                                         passing; setup +23.6 ps, hold +7.9 ps, 776.0 mW
+Top, own IR check (``make ir-top``)      PASS, 1.137% at most at a slice (2.5%), 1.504% with the slice's own (3%)
+Flat timing, both modes, SS and FF       setup and hold met (+13.7 and +1.7 ps), skew 77.7 ps at most; FAIL on the
+                                         Interlaken output minimum of ``u_slice2``, -0.5 ps against 0 ps
+Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
+Hand-off views loaded back               PASS at SS, TT and FF
+Pin order, scan shift of all 29 chains   PASS
+======================================== ============================================================================
+
+Changes for chip integration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* TX keeps one beat a cycle after lines of one beat, as with packets of 65 to 80 bytes or cells that end on
+  consecutive cycles, while the buffer holds the next line and ``tx_ready`` is high.
+* The slice has 562 more registers (18,585), 512 of them the second held line register. Its four scan chains now
+  hold 4,647, 4,647, 4,647 and 4,644 registers, and chains 0 to 2 of each slice invert while chain 3 does not
+  (Tejat-QM integration notes, section Scan and test mode).
+* The pins and the abstract are those of release 1.1. The slice's timing views are new, with the mean clock arrival
+  at its port registers at 279.5 ps at SS and 175.5 ps at FF (release 1.1: 283.9 and 179.4 ps).
+* The specification states the RX rate of short packets, which the slice's line writes limit (Enqueue).
+
+Known limits and open items
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limits of release 1.3 stand. Flat timing fails one budget: the Interlaken output minimum time outside of
+``u_slice2`` is -0.5 ps against 0 ps at FF (``u_slice2/tx_data[46]``), while that path meets hold by +7.8 ps and
+the worst flat hold is +1.7 ps. The slice's scan chains are 16% longer than the plan's 4,000 registers. One-beat
+packets enter at 0.43 beats a cycle, and 32-byte and 80-byte packets at 0.80 and 0.83 in probe runs, since the
+slice's four line writes wait for their grants (specification, Enqueue). A stored backlog of short packets leaves at
+one beat a cycle only while the reorder buffer holds the next line: in a probe run over 2,500 cycles the buffer ran
+down and TX idled from cycle 1,844 (0.953 beats a cycle), where the dequeue engine's rate for short packets sets the
+pace. That rate was not traced further.
+
+Rebuilding it
+^^^^^^^^^^^^^
+
+From a clean checkout of ``v1.4``, run ``make signoff THREADS=14``. It rebuilds release 1.1 from commit 7e8d072 in
+``build/base/`` for the top, lays the slice out and signs off both levels. Releases 1.2 and 1.3 are rebuilt from
+their own commits, d484063 and 87989e8, in the same way.
+
 Release 1.3
 -----------
 

@@ -163,7 +163,7 @@ Top        tejat_qm   top                          35,000         96, in the six
 The plan took ``QUEUES`` = 64, but the first synthesis gave 83,472 cells a slice at that value (run record First
 synthesis of both levels). Only the queue table depends on ``QUEUES``, and 24 is the accepted value nearest the
 planned 45,000 cells, so the planned size holds at 24. The slice RTL of commit 3bfd15a synthesizes to about 46,200
-cells, and that of release 1.3 to 49,103 with the reorder buffer's held line register. The unit sizes below are the
+cells, and that of release 1.4 to 50,439 with the reorder buffer's two held line registers. The unit sizes below are the
 plan's.
 
 Slice units:

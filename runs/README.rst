@@ -117,6 +117,16 @@ Release 1.3 (87989e8)                    slice    route        +2.1     0       
 Release 1.3 (87989e8)                    slice    ECO          +3.4     0        +4.0      --         0      64.9%       Release 1.3
 Release 1.3 (87989e8)                    slice    sign-off     +8.3     --       +2.7      --         --     --          Release 1.3
 Release 1.3 (87989e8)                    top      sign-off     +25.2    --       +1.3      --         --     --          Release 1.3
+Stored packets, stock tree (dde0499)     slice    clock tree   +3.7     0        +5.2      --         --     65.4%       Release 1.4
+Stored packets, stock tree (dde0499)     slice    ECO          +4.7     0        +4.0      --         0      65.7%       Release 1.4
+Stored packets, stock tree (dde0499)     slice    sign-off     +16.2    --       +2.8      --         --     --          Release 1.4
+Stored packets, stock tree (dde0499)     top      sign-off     --       --       -26.5     --         --     --          Release 1.4
+Release 1.4 (e324932)                    slice    placement    +57.3    0        -2.1      --         --     64.2%       Release 1.4
+Release 1.4 (e324932)                    slice    clock tree   +1.0     0        +5.9      --         --     65.3%       Release 1.4
+Release 1.4 (e324932)                    slice    route        +16.2    0        +2.6      --         --     65.6%       Release 1.4
+Release 1.4 (e324932)                    slice    ECO          +20.3    0        +4.4      --         0      65.6%       Release 1.4
+Release 1.4 (e324932)                    slice    sign-off     +22.8    --       +3.4      --         --     --          Release 1.4
+Release 1.4 (e324932)                    top      sign-off     +23.6    --       +7.9      --         --     --          Release 1.4
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash

@@ -1,33 +1,38 @@
 name,figure,value
-qm_slice,bench_cycles,51696
+qm_slice,bench_cycles,70015
 qm_slice,bench_cycles_per_cell,5.59
-qm_slice,bench_long_rx_beats_per_cycle,1
+qm_slice,bench_long_rx_beats_per_cycle,0.999
 qm_slice,bench_long_tx_beats_per_cycle,1
-qm_slice,bench_min_port_gbps,104.75
-qm_slice,bench_min_rx_gbps,104.99
-qm_slice,bench_min_tx_gbps,104.75
+qm_slice,bench_min_port_gbps,104.7
+qm_slice,bench_min_rx_gbps,105
+qm_slice,bench_min_tx_gbps,104.7
 qm_slice,bench_odd_port_gbps,53.06
 qm_slice,bench_offered_cycles_per_cell,7.42
-qm_slice,bench_read_response_cycles,470.9
+qm_slice,bench_read_response_cycles,447.1
+qm_slice,bench_rx_beats_per_cycle_48,1
 qm_slice,bench_rx_beats_per_cycle_512,1
 qm_slice,bench_rx_beats_per_cycle_64,1
-qm_slice,bench_rx_beats_per_cycle_one_beat,0.428
-qm_slice,bench_same_cycle_returns,1985
+qm_slice,bench_rx_beats_per_cycle_one_beat,0.426
+qm_slice,bench_same_cycle_returns,2187
+qm_slice,bench_stored_mixed_tx_beats_per_cycle,1
+qm_slice,bench_stored_mixed_tx_idle_cycles,0
+qm_slice,bench_stored_short_tx_beats_per_cycle,1
+qm_slice,bench_stored_short_tx_idle_cycles,0
 qm_slice,bench_tx_idle_cycles,0
 qm_slice,bench_window_end_ns,25374.9
 qm_slice,bench_window_start_ns,5302.1
-qm_slice,cell_area_um2,10970.3
+qm_slice,cell_area_um2,11359.3
 qm_slice,core_area_um2,52835.4
 qm_slice,die_area_um2,53218.6
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,4
-qm_slice,hold_slack_ns,0.002735
+qm_slice,hold_slack_ns,0.003373
 qm_slice,period_ns,0.909
-qm_slice,power_mw,123.902
-qm_slice,setup_slack_ns,0.008339
-qm_slice,synth_cells,49087
-qm_slice,timed_endpoints,79320
-qm_slice,wire_length_um,877997
+qm_slice,power_mw,123.455
+qm_slice,setup_slack_ns,0.022792
+qm_slice,synth_cells,50439
+qm_slice,timed_endpoints,81569
+qm_slice,wire_length_um,909149
 qm_slice_eco,bench_cycles,38240
 qm_slice_eco,bench_cycles_per_cell,5.62
 qm_slice_eco,bench_min_port_gbps,104.8
@@ -76,20 +81,25 @@ tejat_qm,setup_slack_ns,0.018671
 tejat_qm,synth_cells,33852
 tejat_qm,timed_endpoints,72359
 tejat_qm,wire_length_um,3.89308e+06
-tejat_qm_eco,bench_cycles,51696
+tejat_qm_eco,bench_cycles,70015
 tejat_qm_eco,bench_cycles_per_cell,5.59
-tejat_qm_eco,bench_long_rx_beats_per_cycle,1
+tejat_qm_eco,bench_long_rx_beats_per_cycle,0.999
 tejat_qm_eco,bench_long_tx_beats_per_cycle,1
-tejat_qm_eco,bench_min_port_gbps,104.75
-tejat_qm_eco,bench_min_rx_gbps,104.99
-tejat_qm_eco,bench_min_tx_gbps,104.75
+tejat_qm_eco,bench_min_port_gbps,104.7
+tejat_qm_eco,bench_min_rx_gbps,105
+tejat_qm_eco,bench_min_tx_gbps,104.7
 tejat_qm_eco,bench_odd_port_gbps,53.06
 tejat_qm_eco,bench_offered_cycles_per_cell,7.42
-tejat_qm_eco,bench_read_response_cycles,470.9
+tejat_qm_eco,bench_read_response_cycles,447.1
+tejat_qm_eco,bench_rx_beats_per_cycle_48,1
 tejat_qm_eco,bench_rx_beats_per_cycle_512,1
 tejat_qm_eco,bench_rx_beats_per_cycle_64,1
-tejat_qm_eco,bench_rx_beats_per_cycle_one_beat,0.428
-tejat_qm_eco,bench_same_cycle_returns,1985
+tejat_qm_eco,bench_rx_beats_per_cycle_one_beat,0.426
+tejat_qm_eco,bench_same_cycle_returns,2187
+tejat_qm_eco,bench_stored_mixed_tx_beats_per_cycle,1
+tejat_qm_eco,bench_stored_mixed_tx_idle_cycles,0
+tejat_qm_eco,bench_stored_short_tx_beats_per_cycle,1
+tejat_qm_eco,bench_stored_short_tx_idle_cycles,0
 tejat_qm_eco,bench_tx_idle_cycles,0
 tejat_qm_eco,bench_window_end_ns,25374.9
 tejat_qm_eco,bench_window_start_ns,5302.1
@@ -98,12 +108,12 @@ tejat_qm_eco,core_area_um2,262857
 tejat_qm_eco,die_area_um2,430339
 tejat_qm_eco,excepted_endpoints,956
 tejat_qm_eco,exceptions,20
-tejat_qm_eco,hold_slack_ns,0.001261
+tejat_qm_eco,hold_slack_ns,0.007903
 tejat_qm_eco,max_delays_ns,0.909
 tejat_qm_eco,multicycles,3
 tejat_qm_eco,period_ns,0.909
-tejat_qm_eco,power_mw,787.48
-tejat_qm_eco,setup_slack_ns,0.025169
+tejat_qm_eco,power_mw,776.01
+tejat_qm_eco,setup_slack_ns,0.023641
 tejat_qm_eco,synth_cells,33852
 tejat_qm_eco,timed_endpoints,72359
 tejat_qm_eco,wire_length_um,3.89308e+06

@@ -1,0 +1,170 @@
+Release 1.4
+===========
+
+Release 1.4 mends the slice's TX rate after lines of one beat. The reorder buffer gets a second held line register
+and a release queue of two cells, and the slice's clock tree is built with larger leaf clusters. The slice is laid
+out afresh by the flow that CI runs, and the top keeps release 1.1's layout and netlist, as in releases 1.2 and 1.3.
+
+The change
+----------
+
+The bench's case of 700 stored packets of 65 to 80 bytes (commit a4213ce) failed on release 1.3's RTL. Each packet
+is a cell of two lines, a full line of four beats and a last line of one beat. With ``tx_ready`` raised after the
+writes, TX idled one cycle after every packet once the first 14 had left::
+
+    FIGURE stored_short_tx_beats_per_cycle 0.845
+    FIGURE stored_short_tx_idle_cycles 155
+
+A read lands in the line register or the held line register a cycle later, so it needs a free place a cycle
+ahead. While a four-beat line was sent, the held register already held the next line, so the line after it could
+be read only in the cycle in which the held line moved into the line register. When the held line had one beat,
+that was the only cycle that kept TX at one beat a cycle, and a DRS write to the same bank took it. A release that
+waited for the free list blocked the same cycle, and it also held a line that ends a cell out of the line register.
+
+Commit dde0499 adds a second held line register (512 flops and its slot record, on a clock gate of its own). A
+read now needs only a held register that is free after the current cycle's load. A release queue of two cells lets
+a line that ends a cell load while one release waits. A second case (commit 0ec75f4) stores 300 packets of 129 to
+144, 1 to 16 and 49 to 64 bytes in turn, so that three cells end on consecutive TX cycles. Both cases fail on
+trial edits of the mended RTL that take either part back:
+
+===================================================== ======================== ========================
+Case (beats a cycle, idle cycles in 1,000)            Stored 65 to 80 bytes    Stored mixed lengths
+===================================================== ======================== ========================
+Release 1.3's RTL                                     0.845, 155               not run
+dde0499                                               1.000, 0                 1.000, 0
+dde0499 with one release entry                        1.000, 0                 0.992, 8
+dde0499 with a read needing two free places           1.000, 0                 0.989, 11
+===================================================== ======================== ========================
+
+The trial edits were run in a scratch worktree and not committed. Every other bench figure stays within its
+bound; the specification's table gives them at commit 47f554a.
+
+The first layout and the clock tree
+-----------------------------------
+
+The slice with 562 more registers (18,585) was laid out by the flow at 14 threads. It met timing in the flow and in
+sign-off's slack check (+16.2 ps setup, +2.8 ps hold), and its abstract equals release 1.1's. The release run of
+dde0499 signed the slice off (SIGNOFF PASS, 28 checks) but the top's slack check failed on hold, and the run was
+stopped there::
+
+    FAIL  slack        41 of 45 items passed, 325 s
+            fail hold/func/FF: -0.026532 ns (at least 0), il0_rx_data[115] to u_slice0/rx_data[115]; 272 of 33976
+            endpoints miss, by 3.03 ns in all
+
+The slice's FF view asked 181.4 ps of hold at ``rx_data[115]``, against 151.0 ps for release 1.3's slice. Its
+clock tree had 9 to 12 levels (release 1.1's had 8 to 9), and the port registers' mean clock arrival was 341.4 ps
+at SS and 216.6 ps at FF, against 283.9 and 179.4 ps for release 1.1, whose views the frozen top's tree is balanced
+to. The tree builder chose its own leaf clusters, as for release 1.1, whose slice had 17,467 registers.
+
+Trials on the same placement, judged at the clock tree stage by the mean arrival at the port registers at SS
+(placement parasitics):
+
+====================================== =================== ================= =============
+Tree builder options                   Levels              Latency (ps)      Mean (ps)
+====================================== =================== ================= =============
+Stock (dde0499)                        9 to 12             346.8 to 369.4    350.4
+Clusters of 40                         8 to 10             320.8 to 344.0    321.7
+Cluster diameter 80 um                 9 to 11             317.4 to 345.2    322.2
+Clusters of 40 within 80 um            7 to 9              318.3 to 346.4    327.6
+Clusters of 48 within 100 um           7 to 9              312.6 to 339.3    320.1
+Clusters of 56 within 120 um           7 to 8              331.2 to 350.4    334.4
+Buffers at most 150 um apart           9 to 12             346.8 to 369.4    not measured
+Release 1.1's slice                    8 to 9              312.7 to 334.5    316.6
+====================================== =================== ================= =============
+
+Clusters of 40 and of 48 within 100 um were routed. Their views gave 281.8 and 279.5 ps at SS and 176.5 and 175.5
+ps at FF, with hold +2.0 and +4.4 ps in the flow, so commit e324932 sets 48 sinks within 100 um.
+
+Release run, commit e324932
+---------------------------
+
+One ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` ran from a checkout of commit e324932 whose ``build/`` held
+only release 1.1, built from commit 7e8d072 by ``make eco-base`` in the same folder before the release runs (22
+min). The run's ``make eco-base`` found it up to date. The slice's layout took 7 min. Every make step before the
+whole runs passed: the LEF comparison (outline, 1,497 pins and obstructions the same as release 1.1's), the views
+loaded back at SS, TT and FF, the pin order, and the scan shift of all 29 chains, the slice's at 4,647 and 4,644
+registers. The slice's final DEF has the same checksum as the development run's of the same commit.
+
+================== =========== ========= ========= ========= ===========
+Slice stage        WNS (ps)    TNS (ns)  Hold (ps) DRC       Utilization
+================== =========== ========= ========= ========= ===========
+placement          +57.3       0         -2.1      --        64.2%
+clock tree         +1.0        0         +5.9      --        65.3%
+route              +16.2       0         +2.6      --        65.6%
+final              +20.3       0         +4.4      0         65.6%
+================== =========== ========= ========= ========= ===========
+
+The slice's whole run ends in SIGNOFF PASS::
+
+    PASS  slack        36 of 36 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 1174 s
+            note: survivor 7 (all): rtl/slice/link_decoder.sv:37: 'syndrome == POSITION[i]' stuck at 0 ...
+            note: survivor 93 (control): rtl/slice/link_memory.sv:136: 'line_valid[l] && ...' stuck at 0 ...
+    PASS  ir           2 of 2 items passed, 1464 s
+    SIGNOFF PASS qm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +22.8 ps at SS, hold +3.4 ps at FF, 123.5 mW at TT, IR drop 0.37%, port register skew 24.4 ps
+from the mean, mean clock arrival at the port registers 304.5 ps at SS and 185.7 ps at FF (sign-off's extraction),
+coverage 1,004 of 1,004 lines and 490 of 490 branches, mutants 29 of 30 and 19 of 20.
+
+The top's whole run ends in SIGNOFF OPEN, with only its IR check open on its ``tool:`` row::
+
+    PASS  frozen       4 of 4 items passed, 170 s
+    PASS  slack        45 of 45 items passed, 636 s
+    OPEN  ir           0 of 2 items passed, 1432 s
+            fail drop/VDD: 6.1316 % (at most 2.5), 42.9 mV at u_slice1 (133.407, 421.557) [open: tool: ...]
+            fail drop/VSS: 6.4039 % (at most 2.5), 44.8 mV at u_slice5 (688.959, 421.173) [open: tool: ...]
+    figures: ... power_mw=776.01 period_ns=0.909 setup_slack_ns=0.023641 hold_slack_ns=0.007903 ...
+    SIGNOFF OPEN tejat_qm_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The top's hold at FF is +7.9 ps (release 1.3: +1.3 ps), setup +23.6 ps. Coverage reached 100% of lines and
+branches at the top (1,360 and 619) with the two excluded guards, and its mutants check caught 27 of 30 and 19 of
+20, with release 1.3's survivors 8, 15, 21 and 90.
+
+Flat timing on sign-off's netlists and parasitics met setup and hold in both modes at SS and FF, but one budget
+check failed, so ``make signoff`` ended with status 1 after 96 min::
+
+    flat_timing: FAIL ff func budget u_slice2 interlaken_out min -0.5 ps under 0 ps at u_slice2/tx_data[46]
+    flat_timing: corner  mode   setup   hold  IL in  IL out  station in  station out    test   skew
+    flat_timing:     ss  func    13.7   21.0  579.6   600.2       493.6        570.3       -   65.1
+    flat_timing:     ss  shift  283.5   21.0 2219.6  2244.5       493.6        570.3  2857.1      -
+    flat_timing:     ff  func   183.9    1.7  529.3   569.2       313.9        386.9       -   77.7
+    flat_timing:     ff  shift  548.1    3.4 2169.3  2211.9       313.9        386.9  2518.1      -
+
+(columns shortened from the report, all in ps). The minimum time outside for the Interlaken outputs is 0 ps
+(Tejat-QM budgets, section Minimum delays). At ``u_slice2/tx_data[46]`` the top takes 37.3 ps from the slice's
+output buffer to ``il2_tx_data[46]`` and requires the data to hold at that buffer until 407.3 ps at FF. The budget
+counts from the slice copy's mean port register arrival, 398.8 ps late at FF, and the 8 ps hold uncertainty, which
+give 406.8 ps. The path itself meets hold by +7.8 ps in flat timing, and the worst flat hold is +1.7 ps. The
+slice's port registers now arrive earlier at FF than release 1.3's, which raised the top's hold into the slice from
++1.3 to +7.9 ps and lowers this figure. The budget stays as it is, and the miss is listed as open.
+
+``make ir-top`` passed: 1.137% at most at a slice (``u_slice1``, VSS) against 2.5%, 1.504% with the slice's own
+0.37% against 3.0%. The figures of both whole runs are in ``runs/signoff.csv`` under ``qm_slice`` and
+``tejat_qm_eco``. On the release run's layouts, ``make cell-classes`` counts 465,700 cells as placed at both levels
+(63,156 a slice, 86,764 at the top) without fill, decap and taps, and ``make slvt`` 5.36% SLVT in the slice and
+12.37% at the top.
+
+Against release 1.3
+-------------------
+
+======================================== ======================== ========================
+Figure                                   Release 1.3 (87989e8)    Release 1.4 (e324932)
+======================================== ======================== ========================
+Slice whole run                          SIGNOFF PASS             SIGNOFF PASS
+Top whole run                            SIGNOFF OPEN, IR only    SIGNOFF OPEN, IR only
+Slice setup at SS / hold at FF           +8.3 / +2.7 ps           +22.8 / +3.4 ps
+Top setup at SS / hold at FF             +25.2 / +1.3 ps          +23.6 / +7.9 ps
+Power at TT, slice / top                 123.9 / 787.5 mW         123.5 / 776.0 mW
+Slice IR drop                            0.39%                    0.37%
+Flat setup / hold                        +17.7 / +4.2 ps          +13.7 / +1.7 ps
+Interlaken output minimum outside        met                      -0.5 ps against 0 ps
+Skew, slice port to top registers        84.2 ps SS, 89.1 ps FF   65.1 ps SS, 77.7 ps FF
+Interlaken time outside, in / out        561.8 / 618.4 ps         579.6 / 600.2 ps
+Station time outside, in / out           474.6 / 589.7 ps         493.6 / 570.3 ps
+Slice registers / synthesized cells      18,023 / 49,087          18,585 / 50,439
+Slice clock tree levels                  not kept                 7 to 9
+Cells as placed, both levels             450,502                  465,700
+Mutants, slice / top                     28 and 18 / 27 and 19    29 and 19 / 27 and 19
+Bench cycles a cell, one queue           5.59                     5.59
+======================================== ======================== ========================
