@@ -146,7 +146,7 @@ picture-%: $(BUILD_DIR)/%/2_floorplan.png $(BUILD_DIR)/%/3_place.png ;
 # floorplan and scan targets of the placed design
 check-floorplan-%: $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/$*/settings.tcl --platform $(PLATFORM_DIR) \
-	  --floorplan $(BUILD_DIR)/$*/2_floorplan.def --placed $(BUILD_DIR)/$*/3_place.def
+	  --floorplan $(BUILD_DIR)/$*/2_floorplan.def --placed $(BUILD_DIR)/$*/3_place.def --pending signoff/pending --level $*
 
 # The checker must fail on the committed case, whose scan input pin stands on the west edge.
 test-check-floorplan:
@@ -158,6 +158,14 @@ test-check-floorplan:
 	  if [ $$status -ne 0 ] && grep -q "FAIL pins: scan_in\[0\] is not on the south edge" $(BUILD_DIR)/check_floorplan_case.log; \
 	  then echo "check_floorplan: the west-edge case failed, as it must"; \
 	  else echo "check_floorplan: FAIL the west-edge case was not caught"; exit 1; fi
+	@$(PYTHON) scripts/check_floorplan.py --settings tests/cases/check_floorplan/past_pending/settings.tcl \
+	  --platform $(PLATFORM_DIR) --floorplan tests/cases/check_floorplan/bad.def \
+	  --placed tests/cases/check_floorplan/bad.def --pending tests/cases/check_floorplan/past_pending/pending \
+	  --level case > $(BUILD_DIR)/check_floorplan_pending_case.log; \
+	  status=$$?; grep "utilization" $(BUILD_DIR)/check_floorplan_pending_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL utilization: .* not excused by this row" $(BUILD_DIR)/check_floorplan_pending_case.log; \
+	  then echo "check_floorplan: the utilization past its pending row failed, as it must"; \
+	  else echo "check_floorplan: FAIL the utilization past its pending row was not caught"; exit 1; fi
 
 # bump feed points of the top for the IR check
 SLICE_VIEWS ?= $(BUILD_DIR)/qm_slice/views

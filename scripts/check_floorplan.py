@@ -19,6 +19,7 @@ class Check:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.pending = 0
 
     def result(self, name, ok, detail):
         print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
@@ -201,7 +202,19 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_utilization(check, design, masters, settings):
+def read_pending(path, level):
+    # Take this level's own rows; the other rows belong to sign-off or to other scripts.
+    rows = {}
+    prefix = f"floorplan-{level}-"
+    with open(path) as file:
+        for line in file:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(prefix):
+                rows[key[len(prefix):]] = (line.rstrip("\n"), reason.strip())
+    return rows
+
+
+def check_utilization(check, design, masters, settings, pending):
     units = design["units"]
     core = [value / units for value in core_box(design)]
     used = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
@@ -209,8 +222,25 @@ def check_utilization(check, design, masters, settings):
     utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
     target = 100.0 * float(scalar(settings, "target_utilization"))
     tolerance = float(scalar(settings, "utilization_tolerance"))
-    check.result("utilization", abs(utilization - target) <= tolerance,
-                 f"{utilization:.2f}% of the core at the floorplan, target {target:.0f} +- {tolerance}")
+    ok = abs(utilization - target) <= tolerance
+    detail = f"{utilization:.2f}% of the core at the floorplan, target {target:.0f} +- {tolerance}"
+    row = pending.pop("utilization", None)
+    if row is None:
+        check.result("utilization", ok, detail)
+        return
+
+    # An open row allows the figure that opens its reason, up to the first colon, and no more.
+    line, reason = row
+    match = re.fullmatch(r"(\d+\.\d\d)% of the core", reason.partition(":")[0])
+    if not match or ":" not in reason:
+        check.result("utilization", False, f'{detail}; the pending row must open with "<NN.NN>% of the core:": {line}')
+    elif ok:
+        check.result("utilization", False, f"{detail}; stale pending row, nothing fails under it: {line}")
+    elif round(utilization, 2) > float(match.group(1)):
+        check.result("utilization", False, f"{detail}, not excused by this row, which allows {match.group(1)}%: {line}")
+    else:
+        print(f"check_floorplan: PENDING utilization: {detail}, excused by this row: {line}", flush=True)
+        check.pending += 1
 
 
 def pin_edge(master):
@@ -747,6 +777,8 @@ def main():
                                                           "platforms", "asap7"))
     parser.add_argument("--floorplan", default=f"build/{level}/2_floorplan.def")
     parser.add_argument("--placed", default=f"build/{level}/3_place.def")
+    parser.add_argument("--pending", help="list of open items, whose floorplan-LEVEL-CHECK rows allow a figure")
+    parser.add_argument("--level", default=level, help="level name, as in the pending keys")
     args = parser.parse_args()
 
     check = Check()
@@ -764,7 +796,10 @@ def main():
             check_scan(check, placed, masters, settings)
             print(f"check_floorplan: {check.passed} passed, {check.failed} failed", flush=True)
             return 1 if check.failed else 0
-        check_utilization(check, floorplan, masters, settings)
+        pending = read_pending(args.pending, args.level) if args.pending else {}
+        check_utilization(check, floorplan, masters, settings, pending)
+        for name, (line, _) in sorted(pending.items()):
+            check.result(name, False, f"the pending row names no check that allows a figure: {line}")
         print(f"check_floorplan: reading {args.placed}", flush=True)
         placed = read_def(args.placed)
         check_macros(check, placed, masters, settings)
@@ -774,7 +809,7 @@ def main():
         check_scan(check, placed, masters, settings)
     except (OSError, RuntimeError, KeyError, IndexError, ValueError, subprocess.CalledProcessError) as error:
         check.result("input", False, f"cannot read the inputs: {error}")
-    print(f"check_floorplan: {check.passed} passed, {check.failed} failed", flush=True)
+    print(f"check_floorplan: {check.passed} passed, {check.pending} pending, {check.failed} failed", flush=True)
     return 1 if check.failed else 0
 
 
