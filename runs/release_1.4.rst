@@ -168,3 +168,20 @@ Cells as placed, both levels             450,502                  465,700
 Mutants, slice / top                     28 and 18 / 27 and 19    29 and 19 / 27 and 19
 Bench cycles a cell, one queue           5.59                     5.59
 ======================================== ======================== ========================
+
+CI on the same layouts
+----------------------
+
+CI's run of commit e324932 (``.ci/run`` from a clean checkout with an empty ``HOME``, ``make test THREADS=14``, 45
+min beside another run) failed three of its 21 steps, so release 1.4 was not handed off:
+
+* ``floorplan-check``: the slice's starting utilization is 63.18% against 62 +- 1, since the outline is release
+  1.1's and the RTL grew. Commit 8d411a6 lets an open row bound it.
+* ``flow-ci``: the fresh top, which CI lays out with the new slice's views and which is not released, missed hold
+  by 18.6 ps after routing (``g_station[2].u_station.g_merge[0].u_rwd_stage.out_payload[516]``, against -3.1 ps for
+  release 1.1's top). Its ECO stage padded 1,013 input endpoints and added 17 hold buffers, and its detailed route
+  left 775 violations, most of them within 15 um of (735, 13) near the die's south-east corner, where 474 BUFx2,
+  326 HB4xp67 and 325 scan flops stand. The extraction then stopped on the shorts (RCX-0577).
+* ``flow-gate``: the top reached only its routed stage, with hold at -18.6 ps and no row to excuse it.
+
+The cause of the top's hold miss on the station inputs from the new slice was not traced.
