@@ -1,5 +1,37 @@
 # Slice port registers
 
+# Spread the registers behind the ports that $port_register_spread names over more rows than the common anchoring
+# takes. Each CXL port's DRS data come in on 512 pins within 30 um, and every pin loads both entries of the port's
+# skid buffer, so 100 rows held 1,024 registers above them. With their input buffers and the hold buffers that the
+# late registers of the corner need, the cells filled 87% of that box (x 719 to 751 um, the lowest 27 um) after
+# routing, 90% after the ECO's input padding, and in CI's run of e324932 the ECO's reroute left 775 router
+# violations there, all inside the box.
+if {[info exists port_register_spread]} {
+  lassign $port_register_spread spread_pattern spread_rows
+  set spread 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $spread_pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set x [[$bterm getBBox] xCenter]
+    foreach flop [flops_behind [$bterm getNet] 2] {
+      if {[lsearch -exact $placed $flop] < 0} {
+        continue
+      }
+      set width [[$flop getMaster] getWidth]
+      set left [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      $flop setPlacementStatus PLACED
+      $flop setLocation $left [expr {[$core yMin] + ($spread % $spread_rows) * $row_height}]
+      $flop setPlacementStatus FIRM
+      incr spread
+    }
+  }
+  if {$spread == 0} {
+    error "place: no port register behind $spread_pattern to spread"
+  }
+  puts "place: $spread port registers behind $spread_pattern spread over $spread_rows rows"
+}
+
 # Return the x of the slice pins that a net reaches, directly or through at most depth cells. Clock and wide nets
 # are not followed.
 proc slice_pin_xs {net depth} {

@@ -88,6 +88,8 @@ set synchronizer_first_stages {*first_stage* *release_stages*0*}
 
 # placement
 set port_register_rows 100
+# The registers behind the CXL DRS data pins go over twice as many rows (flow/tejat_qm/port_registers.tcl).
+set port_register_spread {cxl*_s2m_drs_data* 200}
 # Scan ports are left out, because after stitching the last flop of a chain would be pulled to its scan output.
 set port_register_skip {clk rst_n mgmt_clk mgmt_rst_n scan_en test_mode}
 set test_control_ports {scan_en test_mode}
