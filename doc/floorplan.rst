@@ -72,8 +72,11 @@ far along the band misses the clock. Without the anchors the stations spread alo
 station 0 stood under column 1.
 
 The top's own port registers are spread over 100 rows (27 um) beside their pins, because about 3,500 CXL registers
-stand behind 140 um of pins. The scan ports are left out of that step, because after stitching the last flop of a
-chain drives its scan output and would be pulled to the west edge.
+stand behind 140 um of pins. The 1,024 registers behind each CXL port's DRS data, whose 512 pins stand within
+30 um and each load both entries of the skid buffer, go over 200 rows (54 um): in 100 rows, with their input and
+hold buffers, they filled 87% of the box over the pins after routing, and the ECO's reroute there failed. The
+scan ports are left out of that step, because after stitching the last flop of a chain drives its scan output and
+would be pulled to the west edge.
 
 Pins
 ^^^^
