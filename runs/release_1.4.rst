@@ -184,4 +184,48 @@ min beside another run) failed three of its 21 steps, so release 1.4 was not han
   326 HB4xp67 and 325 scan flops stand. The extraction then stopped on the shorts (RCX-0577).
 * ``flow-gate``: the top reached only its routed stage, with hold at -18.6 ps and no row to excuse it.
 
-The cause of the top's hold miss on the station inputs from the new slice was not traced.
+The ECO repaired the routed hold miss (17 hold buffers, +1.8 ps after repair); what failed was its reroute. Every
+one of the 726 violations in its report lies within x 727 to 751 um and the lowest 27 um, over the 512
+``cxl0_s2m_drs_data`` pins, which stand within 30 um (x 719 to 750 um). Each of those pins loads both entries of
+the port's DRS skid buffer, and the flow anchors every port register in the lowest 100 rows above its pin, so 1,024
+registers stood in that box. Counted from the layouts of that run, with fill, decap and taps left out:
+
+================================ ============= ============= =============
+Box x 719 to 751 um, y 0 to 27   Placement     Route         ECO
+================================ ============= ============= =============
+Cells filling the box            63%           87%           90%
+Hold buffers                     --            1,861         1,861
+Input endpoints padded           --            --            387
+================================ ============= ============= =============
+
+The routed stage's congestion report put its worst congestion there (2,132 tracks over capacity in the 25 um square
+at (725, 0), of 4,765 over the die). The new slice's views made the ECO pad 1,013 input endpoints against 657 in CI's run of 2118ba2,
+but that run had padded more in the box (395) and routed it with the same crowding (2,324 over): the box was full
+in both, and only the reroute's outcome differed.
+
+Commit c9c854f anchors the registers behind the DRS data pins over 200 rows (54 um). The fresh top of the same slice
+views then fills 53% of the box after routing, its congestion there is 769 tracks over (the global route's total
+770 falls to 166), the ECO pads 45 input
+endpoints and routes with no violation, and the flow gate passes (setup +22.0 ps, hold +16.1 ps, 0 violations).
+The released top is release 1.1's and does not change.
+
+Trials on the slice's tree for the Interlaken output budget
+-----------------------------------------------------------
+
+The budget miss of ``u_slice2`` grows smaller as the slice's port registers are clocked later at FF, and the top's
+hold into the slices (+7.9 ps, ``il0_rx_data[101]`` into ``u_slice0``) grows smaller by the same amount, so a shift
+of about 4 ps would meet both. Three trials from the placement of e324932, judged by the views' mean arrival at the
+port registers, were not taken:
+
+================================================ ============ ============ =========================
+Slice clock tree (views, mean at port registers)  SS (ps)      FF (ps)      Flow setup / hold (ps)
+================================================ ============ ============ =========================
+e324932, root buffer BUFx24                        279.5        175.5        +20.3 / +4.4
+Root buffer BUFx16f                                284.2        177.2        +16.2 / +3.7
+Root buffer BUFx12f                                278.7        172.6        not read
+BUFx4f between the clock port and the root         306.2        185.0        +20.2 / +3.5
+Release 1.1                                        283.9        179.4        --
+================================================ ============ ============ =========================
+
+A smaller root buffer moves the tree by a step that the tree builder's own choices outweigh, and a buffer at the
+port moves it by 9.5 ps at FF, more than the top's hold allows. The budget stays open.
