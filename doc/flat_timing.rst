@@ -181,7 +181,7 @@ turn.
 Release 1.4
 -----------
 
-The release run of release 1.4 (commit e324932, run record Release 1.4) timed sign-off's own netlists and
+The release run of release 1.4 (commit 2d2f0a4, run record Release 1.4) timed sign-off's own netlists and
 parasitics of both levels, with release 1.1's top and the slice laid out afresh:
 
 ====== ======= ====== ====== =========== ============ =========== ============ ====== ======

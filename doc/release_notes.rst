@@ -5,12 +5,14 @@ Release 1.4
 -----------
 
 Release 1.4 mends one fault of the slice: TX left an idle cycle after a line of one beat whenever the read of the
-line after it met a DRS write to the same bank, as with stored packets of 65 to 80 bytes, which left at 0.845
-beats a cycle. The reorder buffer now has two held line registers behind the TX line register and a release queue
-of two cells, so TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too
+line after it met a DRS write to the same bank, as with stored packets of 65 to 80 bytes, which left at 0.845 beats
+a cycle. The reorder buffer now has two held line registers behind the TX line register and a release queue of two
+cells, so TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too
 (specification, Dequeue and reorder). No register or pin changes. The slice is laid out afresh by the flow that CI
 runs, with a clock tree whose port registers are clocked when release 1.1's were, and the top keeps release 1.1's
-layout and netlist (run record Release 1.4). Release 1.4 is built from commit e324932 (tag ``v1.4``).
+layout and netlist (run record Release 1.4). Release 1.4 is built from commit 2d2f0a4 (tag ``v1.4``). The fresh top
+that CI lays out, which is not released, now anchors the registers behind each CXL port's DRS data pins over 200
+rows, since its ECO's reroute had failed among them.
 
 Sign-off
 ^^^^^^^^

@@ -131,6 +131,9 @@ Top, DRS registers 100 rows (e324932)    top      route        +9.1     0       
 Top, DRS registers 100 rows (e324932)    top      ECO          --       --       --        --         775    --          Release 1.4
 Top, DRS registers 200 rows (c9c854f)    top      route        +27.7    0        -23.3     166        0      77.4%       Release 1.4
 Top, DRS registers 200 rows (c9c854f)    top      ECO          +22.0    0        +16.1     --         0      77.5%       Release 1.4
+Release 1.4 (2d2f0a4)                    slice    ECO          +20.3    0        +4.4      --         0      65.6%       Release 1.4
+Release 1.4 (2d2f0a4)                    slice    sign-off     +22.8    --       +3.4      --         --     --          Release 1.4
+Release 1.4 (2d2f0a4)                    top      sign-off     +23.6    --       +7.9      --         --     --          Release 1.4
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash

@@ -145,11 +145,30 @@ slice's port registers now arrive earlier at FF than release 1.3's, which raised
 (63,156 a slice, 86,764 at the top) without fill, decap and taps, and ``make slvt`` 5.36% SLVT in the slice and
 12.37% at the top.
 
+Release run, commit 2d2f0a4
+---------------------------
+
+After the fresh top's mend (c9c854f) and CI's passing run of 535949a, one more ``make signoff THREADS=14
+SIGNOFF_RUN_ARGS=--record`` ran from a clean clone of commit 2d2f0a4, whose ``build/`` held only a copy of the
+release 1.1 build above, in 96 min. The commits after e324932 change the floorplan check, the fresh top's
+placement, which the release does not use, and documents. The run gave the same results as the run of e324932,
+figure for figure: the slice's final DEF has the same checksum, its whole run ends in SIGNOFF PASS with 28 checks
+(setup +22.8 ps, hold +3.4 ps, 123.5 mW), the top's in SIGNOFF OPEN with 29 checks passing and only its IR check
+open on its ``tool:`` row (6.1316% and 6.4039%; setup +23.6 ps, hold +7.9 ps, 776.0 mW), ``make ir-top`` passes at
+1.137% and 1.504%, and flat timing gives the table above and fails the same budget::
+
+    flat_timing: FAIL ff func budget u_slice2 interlaken_out min -0.5 ps under 0 ps at u_slice2/tx_data[46]
+    signoff: make signoff ended with status 1
+
+Its ``--record`` wrote ``runs/signoff.csv`` unchanged. On its layouts ``make slvt`` gives 5.36% SLVT in the slice and
+12.37% at the top (the release top's netlist), and ``scripts/cell_classes.py`` 378,936 cells in the six slices and
+86,764 at the top, 465,700 in all. Release 1.4 is this commit (tag ``v1.4``).
+
 Against release 1.3
 -------------------
 
 ======================================== ======================== ========================
-Figure                                   Release 1.3 (87989e8)    Release 1.4 (e324932)
+Figure                                   Release 1.3 (87989e8)    Release 1.4 (2d2f0a4)
 ======================================== ======================== ========================
 Slice whole run                          SIGNOFF PASS             SIGNOFF PASS
 Top whole run                            SIGNOFF OPEN, IR only    SIGNOFF OPEN, IR only
@@ -208,6 +227,11 @@ views then fills 53% of the box after routing, its congestion there is 769 track
 770 falls to 166), the ECO pads 45 input
 endpoints and routes with no violation, and the flow gate passes (setup +22.0 ps, hold +16.1 ps, 0 violations).
 The released top is release 1.1's and does not change.
+
+CI's run of commit 535949a (``.ci/run`` from a clean clone with an empty ``HOME``, ``make test THREADS=14``) passed
+all 21 steps in 33 min. Its slice DEF has the same checksum as the release run's of e324932, and its fresh top's
+DEF the same as the trial's above. The register stages read 4 eastbound at every slice and 2 to 4 westbound, and
+the head advance 4 cycles.
 
 Trials on the slice's tree for the Interlaken output budget
 -----------------------------------------------------------
