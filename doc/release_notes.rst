@@ -33,6 +33,7 @@ Flat timing, both modes, SS and FF       setup and hold met (+13.7 and +1.7 ps),
 Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
 Hand-off views loaded back               PASS at SS, TT and FF
 Pin order, scan shift of all 29 chains   PASS
+``signoff run --release``                slice SIGNOFF PASS, record passing (36 of 36); the top's was not run
 ======================================== ============================================================================
 
 Changes for chip integration

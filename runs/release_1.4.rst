@@ -164,6 +164,15 @@ Its ``--record`` wrote ``runs/signoff.csv`` unchanged. On its layouts ``make slv
 12.37% at the top (the release top's netlist), and ``scripts/cell_classes.py`` 378,936 cells in the six slices and
 86,764 at the top, 465,700 in all. Release 1.4 is this commit (tag ``v1.4``).
 
+The slice's ``signoff run --release`` ran after the release run, in its checkout and build, in 32 min, and ends in
+SIGNOFF PASS with its record check::
+
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's was not run, since its IR check's ``tool:`` row fails there by the release bars, as in releases 1.0 to
+1.3.
+
 Against release 1.3
 -------------------
 
