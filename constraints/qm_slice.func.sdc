@@ -51,7 +51,10 @@ set_input_delay {*}$core_clock -max 620 $il_inputs
 # 10 ps of it stand as their minimum, in place of hold buffers at the pin registers.
 set_input_delay {*}$core_clock -min 10 $il_inputs
 set_output_delay {*}$core_clock -max 645 $il_outputs
-set_output_delay {*}$core_clock -min 0 $il_outputs
+# The slice holds its Interlaken outputs 10 ps past the mean, which its output registers and port buffers give with
+# about 30 ps to spare, so that the top's part of the path may come to -10 ps (Tejat-QM slice port budgets, Minimum
+# delays).
+set_output_delay {*}$core_clock -min -10 $il_outputs
 
 # station and register bus, 585 ps outside the slice into it and 640 ps out of it
 set station_inputs [get_ports -filter "direction == input" {m2s_* s2m_* cfg_* rst_n}]

@@ -68,6 +68,7 @@ Interlaken ports in ``shift``                   2,400 ps outside   Tejat-QM slic
 Scan and test ports in ``shift``                3,000 ps outside   Tejat-QM slice port budgets, Budgets
 Station ports in ``shift``                      2,000 ps outside   Tejat-QM slice port budgets, Budgets
 Minimum time outside, Interlaken in ``func``    10 ps or more      Tejat-QM slice port budgets, Minimum delays
+Minimum time outside, Interlaken out ``func``   -10 ps or more     Tejat-QM slice port budgets, Minimum delays
 Minimum time outside, every other port          0 ps or more       Tejat-QM slice port budgets, Budgets
 Skew, slice port register to top register       120 ps             Tejat-QM specification, Clocking
 Loaded nets without parasitics                  none

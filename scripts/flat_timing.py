@@ -17,9 +17,11 @@ BUDGETS_PS = {
     ("shift", "station_out"): 2000.0,
     ("shift", "test"): 3000.0,
 }
-# Least time outside, where a budget takes one from the top's wire: the Interlaken inputs have 10 ps.
+# Least time outside where it is not 0 ps: the Interlaken inputs take 10 ps from the top's wire, and the Interlaken
+# outputs give the top 10 ps, which the slice holds them past its mean.
 MIN_BUDGETS_PS = {
     ("func", "interlaken_in"): 10.0,
+    ("func", "interlaken_out"): -10.0,
 }
 SKEW_LIMIT_PS = 120.0
 NAME = r"(\S+)"

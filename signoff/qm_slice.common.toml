@@ -52,7 +52,7 @@ reason = "the flow swaps flops for scan flops after the floorplan and stitches t
 name = "rx_*"
 modes = ["func"]
 input_ns = [0.01, 0.62]
-output_ns = [0.0, 0.645]
+output_ns = [-0.01, 0.645]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -60,7 +60,7 @@ load_ff = 5.0
 name = "tx_*"
 modes = ["func"]
 input_ns = [0.01, 0.62]
-output_ns = [0.0, 0.645]
+output_ns = [-0.01, 0.645]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
