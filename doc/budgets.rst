@@ -30,10 +30,10 @@ Station outputs (the other ``m2s_*``,           640 ps     242 ps    2,000 ps   
 =============================================== ========== ========= ========== =====================================
 
 The minimum time outside is 10 ps for the Interlaken inputs in ``func``, -10 ps for the Interlaken outputs in
-``func``, and 0 ps for every other port and in ``shift``. In ``func`` the slice times the scan data ports at their budget like any other port, while ``scan_en``
-and ``test_mode`` are held at 0, so their row times nothing there. The top gives the scan data paths two cycles in
-``func`` (Tejat-QM specification, section Clocks and modes). The budgets are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in
-sign-off.
+``func``, and 0 ps for every other port and in ``shift``. In ``func`` the slice times the scan data ports at their
+budget like any other port, while ``scan_en`` and ``test_mode`` are held at 0, so their row times nothing there. The
+top gives the scan data paths two cycles in ``func`` (Tejat-QM specification, section Clocks and modes). The budgets
+are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in sign-off.
 
 How the budgets are set
 -----------------------
@@ -115,13 +115,15 @@ ad73af5, so 10 ps of it stand as their minimum budget. In the release run of rel
 hold buffer at the RX pin registers at FF costs about two at SS, and the top's worst setup path in sign-off ended at
 a north-row slice's RX pins.
 
-The Interlaken outputs go the other way: the slice holds them 10 ps past its mean, so the top's part of the path
-may be as short as -10 ps. The minimum time outside of an output counts from the late mean arrival of the slice copy,
-while its launch comes with the early arrival, so it reads the derate spread of the top's clock path (about 68 ps
-at FF between early and late) against the top. At a minimum of 0 ps, the release run of release 1.4 (commit 2d2f0a4)
-read -0.5 ps at ``u_slice2/tx_data[46]`` at FF, where the path met hold by +7.8 ps, and the slice's own timing of
-that layout at FF held every Interlaken output 31.4 ps past a 0 ps minimum (``tx_data[110]``, flow parasitics). The
-slice was laid out again with the new minimum, since the flow's repairs read the constraints, and its own timing at
-FF holds every Interlaken output 25.7 ps past -10 ps (``tx_data[83]``, flow parasitics; run record Release 1.4).
+The Interlaken outputs go the other way: the slice holds them 10 ps past its mean, so the top's part of the path may
+be as short as -10 ps. The minimum time outside of an output counts from the late mean arrival of the slice copy,
+while its launch comes with the early arrival, so it reads the derate spread of the top's clock path (52.2 ps at FF
+between early and late at ``u_slice2`` in the release run of release 1.4) against the top. At a minimum of 0 ps, the
+release run of commit 2d2f0a4 read -0.5 ps at ``u_slice2/tx_data[46]`` at FF, where the path met hold by +7.8 ps,
+and the slice's own timing of that layout at FF held every Interlaken output 31.4 ps past a 0 ps minimum
+(``tx_data[110]``, flow parasitics). The slice was laid out again with the new minimum, since the flow's repairs
+read the constraints, and its own timing at FF holds every Interlaken output 25.7 ps past -10 ps (``tx_data[83]``,
+flow parasitics). In the release run of release 1.4 (commit 3fccd79, run record Release 1.4) the least is -1.5 ps at
+``u_slice2/tx_data[28]``, so the top keeps 8.5 ps.
 
 Every other minimum time outside is 0 ps, and the slice meets hold against it with the flow's hold repair.

@@ -33,8 +33,8 @@ and 585 of 586 branches with the two exclusions. What it leaves is the restart o
 which no run of that commit makes. The bench of commit d484063 writes it in every run, and the whole runs of release
 1.2 on that commit reach 100% of lines and branches at both levels with the two exclusions (run record Release 1.2). The whole runs of release 1.3
 (commit 87989e8), on the mended reorder buffer and segmenter, also reach 100% of lines and branches at both levels
-with the two exclusions (run record Release 1.3). So does the slice's whole run of release 1.4 (commit 2d2f0a4),
-with 1,004 of 1,004 lines and 490 of 490 branches (run record Release 1.4).
+with the two exclusions (run record Release 1.3). So does the slice's whole run of release 1.4 (commit 3fccd79),
+with 1,004 of 1,004 lines and 490 of 490 branches, and the top's, with 1,360 and 619 (run record Release 1.4).
 
 On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
 the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
@@ -109,7 +109,7 @@ a zero start but not from sign-off's random start, because the buffer now reads 
 arrives. Mutant 99 loses the segmenter's decision ahead while two or more beats wait in its input FIFO, which the
 rate case, with one beat in the FIFO, does not reach. The last two cases below catch both: the slice's run on commit cfeb107 (the command in the
 table's row, with ``coverage`` added) caught 29 of 30 and 19 of 20, with survivors 7 and 93. The slice's whole run of
-release 1.4 (commit 2d2f0a4), with the two held line registers and the release queue, caught the same and left the
+release 1.4 (commit 3fccd79), with the two held line registers and the release queue, caught the same and left the
 same survivors.
 
 ========= ================= ================= ===============================================================

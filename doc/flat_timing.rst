@@ -182,23 +182,22 @@ turn.
 Release 1.4
 -----------
 
-The release run of release 1.4 (commit 2d2f0a4, run record Release 1.4) timed sign-off's own netlists and
+The release run of release 1.4 (commit 3fccd79, run record Release 1.4) timed sign-off's own netlists and
 parasitics of both levels, with release 1.1's top and the slice laid out afresh:
 
 ====== ======= ====== ====== =========== ============ =========== ============ ====== ======
 Corner Mode    Setup  Hold   Interlaken  Interlaken   Station in  Station out  Scan   Skew
                              in          out
 ====== ======= ====== ====== =========== ============ =========== ============ ====== ======
-SS     func    +13.7  +21.0  579.6       600.2        493.6       570.3        --     65.1
-SS     shift   +283.5 +21.0  2,219.6     2,244.5      493.6       570.3        2857.1 --
-FF     func    +183.9 +1.7   529.3       569.2        313.9       386.9        --     77.7
-FF     shift   +548.1 +3.4   2,169.3     2,211.9      313.9       386.9        2518.1 --
+SS     func    +3.2   +13.5  581.0       600.1        494.2       570.5        --     65.3
+SS     shift   +283.5 +13.5  2,221.0     2,244.5      494.2       570.5        2857.6 --
+FF     func    +178.4 +0.9   530.7       569.1        314.6       386.1        --     77.3
+FF     shift   +548.1 +0.9   2,170.7     2,211.8      314.6       386.1        2518.1 --
 ====== ======= ====== ====== =========== ============ =========== ============ ====== ======
 
-Setup and hold are met everywhere, but the judge fails one budget at FF in ``func``: the Interlaken output
-minimum of ``u_slice2`` is -0.5 ps against 0 ps, at ``u_slice2/tx_data[46]``, whose path to ``il2_tx_data[46]``
-meets hold by +7.8 ps. The slice's port registers arrive earlier at FF than release 1.3's, which this figure counts
-against the top's part of the path. It is open (run record Release 1.4).
+Every check passes. The worst setup runs from ``il3_rx_data[113]`` into ``u_slice3``'s RX pin register, and the
+worst hold is the slice's own, into an SRAM macro's write data, in all six copies. The least Interlaken output
+minimum is -1.5 ps at ``u_slice2/tx_data[28]`` at FF, against -10 ps.
 
 Release 1.1
 -----------

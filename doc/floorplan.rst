@@ -407,6 +407,6 @@ and carries 25 fF.
 The timing views for the top are written from the routed slice with its extracted parasitics, one session a corner,
 from the functional constraints without their driving cells: ``build/qm_slice/views/qm_slice.lef``,
 ``qm_slice.ss.lib``, ``qm_slice.tt.lib`` and ``qm_slice.ff.lib`` (``make views-qm_slice``). The typical view is
-written because sign-off reads one for every hardened block. The views carry the slice's clock latency, a mean of 279.5 ps at SS and
-175.5 ps at FF at the port registers in release 1.4. ``make views-qm_slice VIEWS_STAGE=3_place`` writes them from the placement instead,
+written because sign-off reads one for every hardened block. The views carry the slice's clock latency, a mean of 278.7 ps at SS and
+174.9 ps at FF at the port registers in release 1.4. ``make views-qm_slice VIEWS_STAGE=3_place`` writes them from the placement instead,
 with ideal clocks, for a top that must start before the slice is routed.

@@ -10,7 +10,9 @@ a cycle. The reorder buffer now has two held line registers behind the TX line r
 cells, so TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too
 (specification, Dequeue and reorder). No register or pin changes. The slice is laid out afresh by the flow that CI
 runs, with a clock tree whose port registers are clocked when release 1.1's were, and the top keeps release 1.1's
-layout and netlist (run record Release 1.4). Release 1.4 is built from commit 2d2f0a4 (tag ``v1.4``). The fresh top
+layout and netlist (run record Release 1.4). The slice holds its Interlaken outputs 10 ps past its mean, which gives
+the top 10 ps of their minimum time outside (Tejat-QM slice port budgets, Minimum delays). Release 1.4 is built from
+commit 3fccd79 (tag ``v1.4``). The fresh top
 that CI lays out, which is not released, now anchors the registers behind each CXL port's DRS data pins over 200
 rows, since its ECO's reroute had failed among them.
 
@@ -18,18 +20,18 @@ Sign-off
 ^^^^^^^^
 
 The release run is one ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` from a checkout whose ``build/`` held
-only release 1.1, built beforehand by ``make eco-base`` (run record Release 1.4). It ran 96 min and ended with
-status 1, on one budget of flat timing.
+only release 1.1, built beforehand by ``make eco-base`` (run record Release 1.4). It ran 86 min and ended with
+status 0.
 
 ======================================== ============================================================================
 Step                                     Result
 ======================================== ============================================================================
-Slice, whole sign-off run                SIGNOFF PASS, 28 checks; setup +22.8 ps, hold +3.4 ps, 123.5 mW
+Slice, whole sign-off run                SIGNOFF PASS, 28 checks; setup +10.9 ps, hold +0.9 ps, 123.4 mW
 Top, whole sign-off run                  SIGNOFF OPEN, 29 checks pass, only IR open (``tool:``); ``frozen``
-                                         passing; setup +23.6 ps, hold +7.9 ps, 776.0 mW
-Top, own IR check (``make ir-top``)      PASS, 1.137% at most at a slice (2.5%), 1.504% with the slice's own (3%)
-Flat timing, both modes, SS and FF       setup and hold met (+13.7 and +1.7 ps), skew 77.7 ps at most; FAIL on the
-                                         Interlaken output minimum of ``u_slice2``, -0.5 ps against 0 ps
+                                         passing; setup +13.1 ps, hold +8.0 ps, 775.4 mW
+Top, own IR check (``make ir-top``)      PASS, 1.136% at most at a slice (2.5%), 1.512% with the slice's own (3%)
+Flat timing, both modes, SS and FF       PASS: setup and hold met (+3.2 and +0.9 ps), skew 77.3 ps at most, every
+                                         slice port budget met, the Interlaken output minimum at -1.5 ps (-10 ps)
 Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
 Hand-off views loaded back               PASS at SS, TT and FF
 Pin order, scan shift of all 29 chains   PASS
@@ -45,15 +47,17 @@ Changes for chip integration
   hold 4,647, 4,647, 4,647 and 4,644 registers, and chains 0 to 2 of each slice invert while chain 3 does not
   (Tejat-QM integration notes, section Scan and test mode).
 * The pins and the abstract are those of release 1.1. The slice's timing views are new, with the mean clock arrival
-  at its port registers at 279.5 ps at SS and 175.5 ps at FF (release 1.1: 283.9 and 179.4 ps).
+  at its port registers at 278.7 ps at SS and 174.9 ps at FF (release 1.1: 283.9 and 179.4 ps).
+* The slice's constraints hold its Interlaken outputs 10 ps past its mean (minimum output delay -10 ps), so the top's
+  part of those paths may be as short as -10 ps (Tejat-QM slice port budgets, Minimum delays).
 * The specification states the RX rate of short packets, which the slice's line writes limit (Enqueue).
 
 Known limits and open items
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The limits of release 1.3 stand. Flat timing fails one budget: the Interlaken output minimum time outside of
-``u_slice2`` is -0.5 ps against 0 ps at FF (``u_slice2/tx_data[46]``), while that path meets hold by +7.8 ps and
-the worst flat hold is +1.7 ps. The slice's scan chains are 16% longer than the plan's 4,000 registers. One-beat
+The limits of release 1.3 stand. The timing margins are small: flat setup +3.2 ps at SS (``il3_rx_data[113]`` into
+``u_slice3``) and the slice's hold +0.9 ps at FF (into an SRAM macro's write data, whose views are typical only).
+The slice's scan chains are 16% longer than the plan's 4,000 registers. One-beat
 packets enter at 0.43 beats a cycle, and 32-byte and 80-byte packets at 0.80 and 0.83 in probe runs, since the
 slice's four line writes wait for their grants (specification, Enqueue). A stored backlog of short packets leaves at
 one beat a cycle only while the reorder buffer holds the next line: in a probe run over 2,500 cycles the buffer ran

@@ -131,9 +131,17 @@ Top, DRS registers 100 rows (e324932)    top      route        +9.1     0       
 Top, DRS registers 100 rows (e324932)    top      ECO          --       --       --        --         775    --          Release 1.4
 Top, DRS registers 200 rows (c9c854f)    top      route        +27.7    0        -23.3     166        0      77.4%       Release 1.4
 Top, DRS registers 200 rows (c9c854f)    top      ECO          +22.0    0        +16.1     --         0      77.5%       Release 1.4
-Release 1.4 (2d2f0a4)                    slice    ECO          +20.3    0        +4.4      --         0      65.6%       Release 1.4
-Release 1.4 (2d2f0a4)                    slice    sign-off     +22.8    --       +3.4      --         --     --          Release 1.4
-Release 1.4 (2d2f0a4)                    top      sign-off     +23.6    --       +7.9      --         --     --          Release 1.4
+Output minimum 0 ps (2d2f0a4)            slice    ECO          +20.3    0        +4.4      --         0      65.6%       Release 1.4
+Output minimum 0 ps (2d2f0a4)            slice    sign-off     +22.8    --       +3.4      --         --     --          Release 1.4
+Output minimum 0 ps (2d2f0a4)            top      sign-off     +23.6    --       +7.9      --         --     --          Release 1.4
+Root buffer BUFx16f trial (2d2f0a4)      slice    ECO          +16.2    0        +1.4      --         --     65.6%       Release 1.4
+Release 1.4 (3fccd79)                    slice    placement    +57.3    0        -2.1      --         --     64.2%       Release 1.4
+Release 1.4 (3fccd79)                    slice    clock tree   +2.7     0        +5.5      --         --     65.3%       Release 1.4
+Release 1.4 (3fccd79)                    slice    route        +9.1     0        +2.6      --         --     65.7%       Release 1.4
+Release 1.4 (3fccd79)                    slice    ECO          +8.7     0        +5.1      --         0      65.7%       Release 1.4
+Release 1.4 (3fccd79)                    slice    sign-off     +10.9    --       +0.9      --         --     --          Release 1.4
+Release 1.4 (3fccd79)                    top      sign-off     +13.1    --       +8.0      --         --     --          Release 1.4
+Fresh top, slice of 3fccd79              top      ECO          +24.5    0        +16.0     --         0      --          Release 1.4
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash

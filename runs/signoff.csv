@@ -21,18 +21,18 @@ qm_slice,bench_stored_short_tx_idle_cycles,0
 qm_slice,bench_tx_idle_cycles,0
 qm_slice,bench_window_end_ns,25374.9
 qm_slice,bench_window_start_ns,5302.1
-qm_slice,cell_area_um2,11359.3
+qm_slice,cell_area_um2,11413.7
 qm_slice,core_area_um2,52835.4
 qm_slice,die_area_um2,53218.6
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,4
-qm_slice,hold_slack_ns,0.003373
+qm_slice,hold_slack_ns,0.000858
 qm_slice,period_ns,0.909
-qm_slice,power_mw,123.455
-qm_slice,setup_slack_ns,0.022792
+qm_slice,power_mw,123.352
+qm_slice,setup_slack_ns,0.010858
 qm_slice,synth_cells,50439
 qm_slice,timed_endpoints,81569
-qm_slice,wire_length_um,909149
+qm_slice,wire_length_um,902246
 qm_slice_eco,bench_cycles,38240
 qm_slice_eco,bench_cycles_per_cell,5.62
 qm_slice_eco,bench_min_port_gbps,104.8
@@ -108,12 +108,12 @@ tejat_qm_eco,core_area_um2,262857
 tejat_qm_eco,die_area_um2,430339
 tejat_qm_eco,excepted_endpoints,956
 tejat_qm_eco,exceptions,20
-tejat_qm_eco,hold_slack_ns,0.007903
+tejat_qm_eco,hold_slack_ns,0.007967
 tejat_qm_eco,max_delays_ns,0.909
 tejat_qm_eco,multicycles,3
 tejat_qm_eco,period_ns,0.909
-tejat_qm_eco,power_mw,776.01
-tejat_qm_eco,setup_slack_ns,0.023641
+tejat_qm_eco,power_mw,775.398
+tejat_qm_eco,setup_slack_ns,0.013149
 tejat_qm_eco,synth_cells,33852
 tejat_qm_eco,timed_endpoints,72359
 tejat_qm_eco,wire_length_um,3.89308e+06
