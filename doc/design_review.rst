@@ -120,8 +120,9 @@ First review
        path misses by about 130 ps flat.
      - major
      - The budgets are set from what each side needs in flat timing, with a stated margin to each side: 620 ps
-       outside for the Interlaken ports, 585 ps into the slice and 640 ps out of it for the station ports, and a
-       minimum of 10 ps on the Interlaken inputs (Tejat-QM slice port budgets).
+       outside for the Interlaken ports, 585 ps into the slice and 640 ps out of it for the station ports, and
+       minimums of 10 ps on the Interlaken inputs and -10 ps on the Interlaken outputs (Tejat-QM slice port
+       budgets).
      - ``make flat-timing`` times both levels flat with extracted parasitics, one corner and mode a session, and
        measures the time outside each of the six slice copies against these budgets (run record Closure). The
        Interlaken output budget went to 645 ps when flat timing of 3f834ca read 624.4 ps on a north-row output. In
