@@ -63,7 +63,9 @@ module allocator
   logic [3:0]          gather_count;
   logic                gather_room;
 
-  assign gather_room = !init_active && gather_count < 4'(SLOTS);
+  // A full gather word goes to its bank while the next return lands in its first entry, so the free list takes a
+  // cell in every cycle.
+  assign gather_room = !init_active;
   assign release_ready = gather_room;
   assign drop_ready = gather_room && !release_valid;
   assign push = release_valid && release_ready || drop_valid && drop_ready;
@@ -234,7 +236,7 @@ module allocator
     if (!rst_n) begin
       gather_count <= '0;
     end else if (word_write) begin
-      gather_count <= '0;
+      gather_count <= {3'd0, push};
     end else begin
       gather_count <= gather_count + {3'd0, push} - {3'd0, take_gather};
     end

@@ -114,13 +114,56 @@ module reorder_buffer
     assign meta[s] = slot_meta;
   end
 
-  // mark arrivals
+  // A DRS whose bank is being read, or that the parked one takes, waits in the park register until its bank is
+  // free. Reads go first, so a read waits only when the parked DRS and a new one both need its bank.
+  logic                   park_valid;
+  logic [ROB_SLOT_W-1:0]  park_slot;
+  logic                   park_poison;
+  logic [DATA_BITS-1:0]   park_data;
+  logic [1:0]             park_write;
+  logic [1:0]             drs_write;
+  logic                   park_written;
+  logic                   drs_written;
+  logic                   drs_park;
+  logic                   write_block;
+
+  assign write_block = park_valid && drs_valid && park_slot[0] == drs_slot[0] && drs_slot[0] == release_slot[0];
+  assign park_written = |park_write;
+  assign drs_written = |drs_write;
+  assign drs_park = drs_valid && !drs_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park_valid && !park_written || drs_park;
+    end
+    if (drs_park) begin
+      park_slot <= drs_slot;
+      park_poison <= drs_poison;
+    end
+  end
+
+  logic park_clock;
+
+  clock_gate u_park_gate (
+    .clk       (clk),
+    .enable    (drs_park || test_mode),
+    .scan_en   (scan_en),
+    .gated_clk (park_clock)
+  );
+
+  always_ff @(posedge park_clock) begin
+    park_data <= drs_data;
+  end
+
+  // mark arrivals as their lines are written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (drs_valid && drs_slot == s[ROB_SLOT_W-1:0]) begin
+        if (park_written && park_slot == s[ROB_SLOT_W-1:0] || drs_written && drs_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b1;
         end else if (fetch && release_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b0;
@@ -128,7 +171,9 @@ module reorder_buffer
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
-      if (drs_valid && drs_slot == s[ROB_SLOT_W-1:0]) begin
+      if (park_written && park_slot == s[ROB_SLOT_W-1:0]) begin
+        poisoned[s] <= park_poison;
+      end else if (drs_written && drs_slot == s[ROB_SLOT_W-1:0]) begin
         poisoned[s] <= drs_poison;
       end
     end
@@ -141,6 +186,7 @@ module reorder_buffer
   logic [1:0]             bank_write;
   logic [1:0][5:0]        bank_address;
   logic [1:0][DATA_BITS-1:0] bank_read_data;
+  logic [1:0][DATA_BITS-1:0] bank_write_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     sram_64x256 u_low (
@@ -148,7 +194,7 @@ module reorder_buffer
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
-      .write_data (drs_data[255:0]),
+      .write_data (bank_write_data[b][255:0]),
       .read_data  (bank_read_data[b][255:0])
     );
 
@@ -157,7 +203,7 @@ module reorder_buffer
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
-      .write_data (drs_data[511:256]),
+      .write_data (bank_write_data[b][511:256]),
       .read_data  (bank_read_data[b][511:256])
     );
   end
@@ -187,20 +233,18 @@ module reorder_buffer
   assign fetch_room = !held_any
                       || ^held_valid && (!read_pending || line_load)
                       || &held_valid && !read_pending && line_load;
-  assign fetch = arrived[release_slot] && fetch_room && !(drs_valid && drs_slot[0] == release_slot[0]);
+  assign fetch = arrived[release_slot] && fetch_room && !write_block;
 
+  // share each bank between the read, the parked DRS and the new one, in that order
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_enable[b] = 1'b0;
-      bank_write[b] = 1'b0;
-      bank_address[b] = release_slot[ROB_SLOT_W-1:1];
-      if (drs_valid && drs_slot[0] == b[0]) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = drs_slot[ROB_SLOT_W-1:1];
-      end else if (fetch && release_slot[0] == b[0]) begin
-        bank_enable[b] = 1'b1;
-      end
+      park_write[b] = park_valid && park_slot[0] == b[0] && !(fetch && release_slot[0] == b[0]);
+      drs_write[b] = drs_valid && drs_slot[0] == b[0] && !(fetch && release_slot[0] == b[0]) && !park_write[b];
+      bank_enable[b] = fetch && release_slot[0] == b[0] || park_write[b] || drs_write[b];
+      bank_write[b] = park_write[b] || drs_write[b];
+      bank_address[b] = park_write[b] ? park_slot[ROB_SLOT_W-1:1]
+                      : drs_write[b] ? drs_slot[ROB_SLOT_W-1:1] : release_slot[ROB_SLOT_W-1:1];
+      bank_write_data[b] = park_valid && park_slot[0] == b[0] ? park_data : drs_data;
     end
   end
 
@@ -492,7 +536,14 @@ module reorder_buffer
   // check that a slot receives one DRS
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && drs_valid) begin
-      assert (!arrived[drs_slot]);
+      assert (!arrived[drs_slot] && !(park_valid && park_slot == drs_slot));
+    end
+  end
+
+  // check that a DRS is parked only once the park register is free
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && drs_park) begin
+      assert (!park_valid || park_written);
     end
   end
 
