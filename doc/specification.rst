@@ -100,12 +100,14 @@ written into its slot by tag. The buffer reads the lines out in slot order, and 
 A line goes into the TX line register, from which up to four beats a line go out on the TX bus, or into one of two
 held line registers behind it while the line register is still sending. A read needs a held register that is free
 after the current cycle's load, so the next line is read while the line register and one held register are busy,
-and TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too. A read that meets
-a DRS write to the same bank waits a cycle, which the second held register covers. A cell pointer goes back to the
+and TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too. Reads go ahead of
+DRS writes. A DRS whose bank is being read waits in a park register of one line until its bank is free, and a read
+waits only in a cycle in which the parked DRS and a new one both need its bank. A cell pointer goes back to the
 free list once the cell's last line has entered the TX line register, so that a cell is never written while a read
-of it is outstanding. The release queue holds two cells for the free list, which takes no cell for one cycle after
-every eight while it writes them as a word, and a line that ends a cell waits in its held register only while both
-entries are full. ``TX_PACKETS`` counts each ``_eop`` beat as it is transferred on TX.
+of it is outstanding. The free list takes a cell in every cycle, since the cell that comes in while it writes a
+full gather word starts the next one. The release queue holds two cells for it, and a line that ends a cell waits
+in its held register only while both entries are full. ``TX_PACKETS`` counts each ``_eop`` beat as it is
+transferred on TX.
 
 Arbitration and lanes
 ^^^^^^^^^^^^^^^^^^^^^
@@ -440,6 +442,11 @@ dde0499      The reorder buffer has two held line registers and a release queue 
              700 stored packets of 65 to 80 bytes left an idle TX cycle after each packet (0.845 beats a cycle),
              because a read behind a held line of one beat had a single cycle, which a DRS write to the same bank
              took.
+f296583      The free list takes a cell in the cycle that writes its gather word, and a DRS waits in a park
+             register while its bank is read. The bench's case of 700 stored packets of 1 to 16 bytes, with a
+             memory that answers 20 to 40 cycles after each request, left 12 to 14 idle TX cycles in the 120
+             from the first beat, once in nine cycles for a release that the free list refused and once for each
+             DRS write to the bank of the next read.
 ============ ===================================================================================================
 
 Released layouts
@@ -616,30 +623,37 @@ packets of 65 to 80 bytes (a full line and a one-beat last line each) while ``tx
 ``tx_ready`` rises 2,000 cycles after their writes have completed, TX must leave no idle cycle in the 1,000 cycles
 that start with its first beat. It then stores 300 packets of 129 to 144, 1 to 16 and 49 to 64 bytes in turn, on
 slow queues so that they leave in order and three cells end on consecutive TX cycles, and TX must again leave no
-idle cycle in the 1,000 cycles from its first beat.
+idle cycle in the 1,000 cycles from its first beat. Last, it stores 700 packets of 1 to 16 bytes over every queue,
+once with the 20-cycle memory and once with a memory that answers 20 to 40 cycles after each request, the latency
+drawn for each request. TX must leave no idle cycle in the 120 cycles from its first beat, whose lines are all in
+the reorder buffer when ``tx_ready`` rises.
 
-All four testbench runs pass in the simulator used by sign-off at commit 47f554a, each with ``+seed=1``. The
+All four testbench runs pass in the simulator used by sign-off at commit 832a9ee, each with ``+seed=1``. The
 figures they report are:
 
-=================================== =========== =============================================================
-Figure                              Run         Result
-=================================== =========== =============================================================
-``min_port_gbps``                   workload    104.70 Gb/s (lowest RX 105.00, lowest TX 104.70)
-``rx_beats_per_cycle_64``           workload    1.000 beats a cycle, 64-byte packets back to back
-``rx_beats_per_cycle_512``          workload    1.000 beats a cycle, 512-byte packets back to back
-``rx_beats_per_cycle_one_beat``     workload    0.426 beats a cycle, one-beat packets back to back
-``rx_beats_per_cycle_48``           workload    1.000 beats a cycle, 48-byte packets after an RX stall
-``tx_idle_cycles``                  workload    0 in three 9,216-byte packets after their first lines
-``stored_short_tx_beats_per_cycle`` workload    1.000 beats a cycle, no idle cycle, stored 65 to 80-byte
-                                                packets
-``stored_mixed_tx_beats_per_cycle`` workload    1.000 beats a cycle, no idle cycle, stored packets whose
-                                                cells end on consecutive cycles
-``long_tx_beats_per_cycle``         workload    1.000 beats a cycle on the slowest of six ports (RX 0.999)
-``offered_cycles_per_cell``         errors      7.42 cycles, one queue offered a cell every 7.4 cycles
-``cycles_per_cell``                 errors      5.59 cycles, one queue fed back to back
-``odd_port_gbps``                   errors      53.06 Gb/s with 65-byte packets
-``same_cycle_returns``              errors      2,187 cycles in which both ports returned to one slice
-``read_response_cycles``            all four    642.2 (errors), 557.9 (resets), 1,364.3 (admission) and 447.1
-                                                (workload, with its 20-cycle memory) cycles from a read to
-                                                its DRS
-=================================== =========== =============================================================
+============================================== =========== =============================================================
+Figure                                         Run         Result
+============================================== =========== =============================================================
+``min_port_gbps``                              workload    104.78 Gb/s (lowest RX 105.00, lowest TX 104.78)
+``rx_beats_per_cycle_64``                      workload    1.000 beats a cycle, 64-byte packets back to back
+``rx_beats_per_cycle_512``                     workload    1.000 beats a cycle, 512-byte packets back to back
+``rx_beats_per_cycle_one_beat``                workload    0.427 beats a cycle, one-beat packets back to back
+``rx_beats_per_cycle_48``                      workload    1.000 beats a cycle, 48-byte packets after an RX stall
+``tx_idle_cycles``                             workload    0 in three 9,216-byte packets after their first lines
+``stored_short_tx_beats_per_cycle``            workload    1.000 beats a cycle, no idle cycle, stored 65 to 80-byte
+                                                           packets
+``stored_mixed_tx_beats_per_cycle``            workload    1.000 beats a cycle, no idle cycle, stored packets whose
+                                                           cells end on consecutive cycles
+``stored_one_beat_tx_beats_per_cycle``         workload    1.000 beats a cycle, no idle cycle in 120, stored one-beat
+                                                           packets, 20-cycle memory
+``stored_one_beat_jitter_tx_beats_per_cycle``  workload    1.000 beats a cycle, no idle cycle in 120, stored one-beat
+                                                           packets, memory of 20 to 40 cycles
+``long_tx_beats_per_cycle``                    workload    1.000 beats a cycle on the slowest of six ports (RX 1.000)
+``offered_cycles_per_cell``                    errors      7.42 cycles, one queue offered a cell every 7.4 cycles
+``cycles_per_cell``                            errors      5.59 cycles, one queue fed back to back
+``odd_port_gbps``                              errors      53.18 Gb/s with 65-byte packets
+``same_cycle_returns``                         errors      2,213 cycles in which both ports returned to one slice
+``read_response_cycles``                       all four    642.1 (errors), 557.9 (resets), 1,364.3 (admission) and 435.3
+                                                           (workload, with its 20-cycle memory) cycles from a read to
+                                                           its DRS
+============================================== =========== =============================================================
