@@ -114,47 +114,79 @@ module reorder_buffer
     assign meta[s] = slot_meta;
   end
 
-  // A DRS whose bank is being read, or that the parked one takes, waits in the park register until its bank is
-  // free. Reads go first, so a read waits only when the parked DRS and a new one both need its bank.
-  logic                   park_valid;
-  logic [ROB_SLOT_W-1:0]  park_slot;
-  logic                   park_poison;
-  logic [DATA_BITS-1:0]   park_data;
-  logic [1:0]             park_write;
-  logic [1:0]             drs_write;
-  logic                   park_written;
-  logic                   drs_written;
-  logic                   drs_park;
-  logic                   write_block;
+  // A DRS whose bank is being read, or whose bank an older DRS takes, waits in one of two park registers until its
+  // bank is free. Reads go first, so a read waits only when both parked DRS and a new one all need its bank.
+  logic [1:0]                     park_valid;
+  logic [1:0][ROB_SLOT_W-1:0]     park_slot;
+  logic [1:0]                     park_poison;
+  logic [1:0][DATA_BITS-1:0]      park_data;
+  logic                           park_older;
+  logic [1:0][1:0]                park_pick;
+  logic [1:0]                     drs_pick;
+  logic [1:0]                     bank_free;
+  logic [1:0]                     park_written;
+  logic                           drs_written;
+  logic [1:0]                     park_stays;
+  logic                           drs_park;
+  logic                           park_into;
+  logic                           write_block;
 
-  assign write_block = park_valid && drs_valid && park_slot[0] == drs_slot[0] && drs_slot[0] == release_slot[0];
-  assign park_written = |park_write;
-  assign drs_written = |drs_write;
-  assign drs_park = drs_valid && !drs_written;
+  assign write_block = &park_valid && drs_valid && park_slot[0][0] == release_slot[0]
+                       && park_slot[1][0] == release_slot[0] && drs_slot[0] == release_slot[0];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_valid <= 1'b0;
-    end else begin
-      park_valid <= park_valid && !park_written || drs_park;
+  // give each bank its oldest waiting DRS
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      park_pick[b][0] = park_valid[0] && park_slot[0][0] == b[0]
+                        && !(park_valid[1] && park_slot[1][0] == b[0] && park_older);
+      park_pick[b][1] = park_valid[1] && park_slot[1][0] == b[0] && !park_pick[b][0];
+      drs_pick[b] = drs_valid && drs_slot[0] == b[0] && !(park_valid[0] && park_slot[0][0] == b[0])
+                    && !(park_valid[1] && park_slot[1][0] == b[0]);
+      bank_free[b] = !(fetch && release_slot[0] == b[0]);
     end
-    if (drs_park) begin
-      park_slot <= drs_slot;
-      park_poison <= drs_poison;
+    for (int e = 0; e < 2; e++) begin
+      park_written[e] = park_pick[0][e] && bank_free[0] || park_pick[1][e] && bank_free[1];
     end
   end
 
-  logic park_clock;
+  assign drs_written = drs_pick[0] && bank_free[0] || drs_pick[1] && bank_free[1];
+  assign park_stays = park_valid & ~park_written;
+  assign drs_park = drs_valid && !drs_written;
+  assign park_into = park_stays[0];
 
-  clock_gate u_park_gate (
-    .clk       (clk),
-    .enable    (drs_park || test_mode),
-    .scan_en   (scan_en),
-    .gated_clk (park_clock)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+      park_older <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        park_valid[e] <= park_stays[e] || drs_park && park_into == e[0];
+      end
+      if (drs_park) begin
+        park_older <= !park_into;
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (drs_park && park_into == e[0]) begin
+        park_slot[e] <= drs_slot;
+        park_poison[e] <= drs_poison;
+      end
+    end
+  end
 
-  always_ff @(posedge park_clock) begin
-    park_data <= drs_data;
+  for (genvar e = 0; e < 2; e++) begin : g_park
+    logic park_clock;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (drs_park && park_into == e[0] || test_mode),
+      .scan_en   (scan_en),
+      .gated_clk (park_clock)
+    );
+
+    always_ff @(posedge park_clock) begin
+      park_data[e] <= drs_data;
+    end
   end
 
   // mark arrivals as their lines are written
@@ -163,7 +195,8 @@ module reorder_buffer
       arrived <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (park_written && park_slot == s[ROB_SLOT_W-1:0] || drs_written && drs_slot == s[ROB_SLOT_W-1:0]) begin
+        if (park_written[0] && park_slot[0] == s[ROB_SLOT_W-1:0] || park_written[1] && park_slot[1] == s[ROB_SLOT_W-1:0]
+            || drs_written && drs_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b1;
         end else if (fetch && release_slot == s[ROB_SLOT_W-1:0]) begin
           arrived[s] <= 1'b0;
@@ -171,8 +204,10 @@ module reorder_buffer
       end
     end
     for (int s = 0; s < SLOTS; s++) begin
-      if (park_written && park_slot == s[ROB_SLOT_W-1:0]) begin
-        poisoned[s] <= park_poison;
+      if (park_written[0] && park_slot[0] == s[ROB_SLOT_W-1:0]) begin
+        poisoned[s] <= park_poison[0];
+      end else if (park_written[1] && park_slot[1] == s[ROB_SLOT_W-1:0]) begin
+        poisoned[s] <= park_poison[1];
       end else if (drs_written && drs_slot == s[ROB_SLOT_W-1:0]) begin
         poisoned[s] <= drs_poison;
       end
@@ -235,16 +270,15 @@ module reorder_buffer
                       || &held_valid && !read_pending && line_load;
   assign fetch = arrived[release_slot] && fetch_room && !write_block;
 
-  // share each bank between the read, the parked DRS and the new one, in that order
+  // share each bank between the read and the DRS picked for it
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      park_write[b] = park_valid && park_slot[0] == b[0] && !(fetch && release_slot[0] == b[0]);
-      drs_write[b] = drs_valid && drs_slot[0] == b[0] && !(fetch && release_slot[0] == b[0]) && !park_write[b];
-      bank_enable[b] = fetch && release_slot[0] == b[0] || park_write[b] || drs_write[b];
-      bank_write[b] = park_write[b] || drs_write[b];
-      bank_address[b] = park_write[b] ? park_slot[ROB_SLOT_W-1:1]
-                      : drs_write[b] ? drs_slot[ROB_SLOT_W-1:1] : release_slot[ROB_SLOT_W-1:1];
-      bank_write_data[b] = park_valid && park_slot[0] == b[0] ? park_data : drs_data;
+      bank_write[b] = (|park_pick[b] || drs_pick[b]) && bank_free[b];
+      bank_enable[b] = fetch && release_slot[0] == b[0] || bank_write[b];
+      bank_address[b] = !bank_write[b] ? release_slot[ROB_SLOT_W-1:1]
+                      : park_pick[b][0] ? park_slot[0][ROB_SLOT_W-1:1]
+                      : park_pick[b][1] ? park_slot[1][ROB_SLOT_W-1:1] : drs_slot[ROB_SLOT_W-1:1];
+      bank_write_data[b] = park_pick[b][0] ? park_data[0] : park_pick[b][1] ? park_data[1] : drs_data;
     end
   end
 
@@ -536,14 +570,15 @@ module reorder_buffer
   // check that a slot receives one DRS
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && drs_valid) begin
-      assert (!arrived[drs_slot] && !(park_valid && park_slot == drs_slot));
+      assert (!arrived[drs_slot] && !(park_valid[0] && park_slot[0] == drs_slot)
+              && !(park_valid[1] && park_slot[1] == drs_slot));
     end
   end
 
-  // check that a DRS is parked only once the park register is free
+  // check that a DRS is parked only into a free park register
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n && drs_park) begin
-      assert (!park_valid || park_written);
+      assert (!(&park_stays));
     end
   end
 
