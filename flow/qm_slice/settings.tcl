@@ -53,9 +53,9 @@ set scan_enable_fanout 64
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk 4}
-# Four chains of 18,585 flops hold up to 4,647 each, 16% over the 4,000 budgeted, since the reorder buffer's two held
-# line registers added 1,024 flops, so the limit stands at 4,800.
-set scan_max_flops 4800
+# Four chains of 19,628 flops hold up to 4,907 each, 23% over the 4,000 budgeted, since the reorder buffer's two held
+# line registers (1,024 flops) and its two park registers (1,043) came after it, so the limit stands at 5,000.
+set scan_max_flops 5000
 set synchronizer_first_stages {*first_stage* *release_stages*0*}
 
 # placement
