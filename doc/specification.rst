@@ -101,8 +101,9 @@ A line goes into the TX line register, from which up to four beats a line go out
 held line registers behind it while the line register is still sending. A read needs a held register that is free
 after the current cycle's load, so the next line is read while the line register and one held register are busy,
 and TX moves one beat a cycle while the buffer holds the next line, after lines of one beat too. Reads go ahead of
-DRS writes. A DRS whose bank is being read waits in a park register of one line until its bank is free, and a read
-waits only in a cycle in which the parked DRS and a new one both need its bank. A cell pointer goes back to the
+DRS writes. A DRS whose bank is being read, or whose bank an older DRS takes, waits in one of two park registers
+of one line until its bank is free, and a read waits only in a cycle in which both parked DRS and a new one all
+need its bank. A cell pointer goes back to the
 free list once the cell's last line has entered the TX line register, so that a cell is never written while a read
 of it is outstanding. The free list takes a cell in every cycle, since the cell that comes in while it writes a
 full gather word starts the next one. The release queue holds two cells for it, and a line that ends a cell waits
@@ -447,6 +448,9 @@ f296583      The free list takes a cell in the cycle that writes its gather word
              memory that answers 20 to 40 cycles after each request, left 12 to 14 idle TX cycles in the 120
              from the first beat, once in nine cycles for a release that the free list refused and once for each
              DRS write to the bank of the next read.
+bfab472      The reorder buffer has a second park register, and each bank takes its oldest waiting DRS. The
+             bench's case of one-beat packets ahead of long ones, with the memory of 20 to 40 cycles, left an idle
+             TX cycle at seed 1, where a parked DRS and a new one both needed the bank of the read.
 ============ ===================================================================================================
 
 Released layouts
@@ -626,9 +630,11 @@ slow queues so that they leave in order and three cells end on consecutive TX cy
 idle cycle in the 1,000 cycles from its first beat. Last, it stores 700 packets of 1 to 16 bytes over every queue,
 once with the 20-cycle memory and once with a memory that answers 20 to 40 cycles after each request, the latency
 drawn for each request. TX must leave no idle cycle in the 120 cycles from its first beat, whose lines are all in
-the reorder buffer when ``tx_ready`` rises.
+the reorder buffer when ``tx_ready`` rises. The same holds for 133 and for 134 one-beat packets on the slow queues
+ahead of three 2,048-byte packets, with the 20-cycle memory, and for 133 with the memory of 20 to 40 cycles, so
+that the long packets' DRS come on consecutive cycles while TX reads a one-beat line in every cycle.
 
-All four testbench runs pass in the simulator used by sign-off at commit 832a9ee, each with ``+seed=1``. The
+All four testbench runs pass in the simulator used by sign-off at commit bfab472, each with ``+seed=1``. The
 figures they report are:
 
 ============================================== =========== =============================================================
@@ -648,12 +654,15 @@ Figure                                         Run         Result
                                                            packets, 20-cycle memory
 ``stored_one_beat_jitter_tx_beats_per_cycle``  workload    1.000 beats a cycle, no idle cycle in 120, stored one-beat
                                                            packets, memory of 20 to 40 cycles
+``stored_one_beat_long_*_tx_beats_per_cycle``  workload    1.000 beats a cycle, no idle cycle in 120, in each of
+                                                           ``odd``, ``even`` and ``jitter`` (one-beat packets ahead
+                                                           of long ones)
 ``long_tx_beats_per_cycle``                    workload    1.000 beats a cycle on the slowest of six ports (RX 1.000)
 ``offered_cycles_per_cell``                    errors      7.42 cycles, one queue offered a cell every 7.4 cycles
 ``cycles_per_cell``                            errors      5.59 cycles, one queue fed back to back
 ``odd_port_gbps``                              errors      53.18 Gb/s with 65-byte packets
 ``same_cycle_returns``                         errors      2,213 cycles in which both ports returned to one slice
-``read_response_cycles``                       all four    642.1 (errors), 557.9 (resets), 1,364.3 (admission) and 435.3
+``read_response_cycles``                       all four    642.1 (errors), 557.9 (resets), 1,364.3 (admission) and 428.6
                                                            (workload, with its 20-cycle memory) cycles from a read to
                                                            its DRS
 ============================================== =========== =============================================================
