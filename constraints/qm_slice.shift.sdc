@@ -47,7 +47,9 @@ set il_outputs [get_ports -filter "direction == output" {rx_* tx_*}]
 set_input_delay {*}$core_clock -max 2400 $il_inputs
 set_input_delay {*}$core_clock -min 0 $il_inputs
 set_output_delay {*}$core_clock -max 2400 $il_outputs
-set_output_delay {*}$core_clock -min 0 $il_outputs
+# The slice holds its Interlaken outputs 10 ps past the mean in this mode too, since the paths are those of func,
+# so that the top's part may come to -10 ps (Tejat-QM slice port budgets, Minimum delays).
+set_output_delay {*}$core_clock -min -10 $il_outputs
 
 # scan chains, the tester's 2,000 ps and the top's scan wires across the die
 set_input_delay {*}$core_clock -max 3000 [get_ports scan_in*]

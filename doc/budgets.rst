@@ -30,7 +30,7 @@ Station outputs (the other ``m2s_*``,           640 ps     242 ps    2,000 ps   
 =============================================== ========== ========= ========== =====================================
 
 The minimum time outside is 10 ps for the Interlaken inputs in ``func``, -10 ps for the Interlaken outputs in
-``func``, and 0 ps for every other port and in ``shift``. In ``func`` the slice times the scan data ports at their
+both modes, and 0 ps for every other port and for the Interlaken inputs in ``shift``. In ``func`` the slice times the scan data ports at their
 budget like any other port, while ``scan_en`` and ``test_mode`` are held at 0, so their row times nothing there. The
 top gives the scan data paths two cycles in ``func`` (Tejat-QM specification, section Clocks and modes). The budgets
 are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in sign-off.
@@ -125,5 +125,10 @@ and the slice's own timing of that layout at FF held every Interlaken output 31.
 read the constraints, and its own timing at FF holds every Interlaken output 25.7 ps past -10 ps (``tx_data[83]``,
 flow parasitics). In the release run of release 1.4 (commit 3fccd79, run record Release 1.4) the least is -1.5 ps at
 ``u_slice2/tx_data[28]``, so the top keeps 8.5 ps.
+
+The outputs' paths are the same in ``shift``, so their minimum there is -10 ps too. The slice of commit 950d2cf
+clocks its port registers 6.4 ps earlier at FF than release 1.4's, and flat timing on the flow's parasitics read
+-2.1 ps at ``u_slice2/tx_data[66]`` in ``shift`` against the 0 ps that stood there, and -4.6 ps in ``func``. The
+slice's own SDC for ``shift`` sets the same -10 ps, which leaves its layout as it was (the same final DEF).
 
 Every other minimum time outside is 0 ps, and the slice meets hold against it with the flow's hold repair.

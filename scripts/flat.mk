@@ -85,20 +85,24 @@ register-stages:
 	$(PYTHON) scripts/register_stages.py --top $(STAGES_TOP_NETLIST) --slice $(STAGES_SLICE_NETLIST) \
 	  $(addprefix --liberty ,$(STAGES_LIBERTY)) | tee $(FLAT_DIR)/register_stages.log
 
-# The judge must fail on the committed reports: a budget miss, an Interlaken output under its -10 ps minimum (while
-# one at -9.6 ps passes), a skew over the limit, hold slack below zero, a line it can't read and a report cut short.
+# The judge must fail on the committed reports: a budget miss, an Interlaken output under its -10 ps minimum in either
+# mode (while one at -9.6 ps passes), a skew over the limit, hold slack below zero, a line it can't read and a report
+# cut short.
 FLAT_CASE := tests/cases/flat
 FLAT_CASE_LOG := build/flat_case/judge.log
 
 test-flat-timing:
 	@rm -rf build/flat_case/judge.log && mkdir -p build/flat_case
-	@$(PYTHON) scripts/flat_timing.py --modes func $(FLAT_CASE)/ss_func.txt $(FLAT_CASE)/ff_func.txt \
+	@$(PYTHON) scripts/flat_timing.py --modes func,shift --corners ss \
+	  $(FLAT_CASE)/ss_func.txt $(FLAT_CASE)/ff_func.txt $(FLAT_CASE)/ss_shift.txt \
 	  > $(FLAT_CASE_LOG); \
 	  status=$$?; cat $(FLAT_CASE_LOG); \
 	  if [ $$status -ne 0 ] \
 	    && grep -q "^flat_timing: FAIL ss func budget u_slice3 interlaken_in max 702.4 ps" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ss func budget u_slice2 interlaken_out min -10.4 ps under -10 ps" $(FLAT_CASE_LOG) \
 	    && ! grep -q "^flat_timing: FAIL ss func budget u_slice1 interlaken_out" $(FLAT_CASE_LOG) \
+	    && grep -q "^flat_timing: FAIL ss shift budget u_slice2 interlaken_out min -10.4 ps under -10 ps" $(FLAT_CASE_LOG) \
+	    && ! grep -q "^flat_timing: FAIL ss shift budget u_slice1 interlaken_out" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ss func skew u_slice5 131.0 ps" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ff func hold WNS -3.2 ps" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ff func line 9 can't be read" $(FLAT_CASE_LOG) \

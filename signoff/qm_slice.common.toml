@@ -100,7 +100,7 @@ load_ff = 5.0
 name = "rx_*"
 modes = ["shift"]
 input_ns = [0.0, 2.4]
-output_ns = [0.0, 2.4]
+output_ns = [-0.01, 2.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -108,7 +108,7 @@ load_ff = 5.0
 name = "tx_*"
 modes = ["shift"]
 input_ns = [0.0, 2.4]
-output_ns = [0.0, 2.4]
+output_ns = [-0.01, 2.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
