@@ -126,9 +126,17 @@ read the constraints, and its own timing at FF holds every Interlaken output 25.
 flow parasitics). In the release run of release 1.4 (commit 3fccd79, run record Release 1.4) the least is -1.5 ps at
 ``u_slice2/tx_data[28]``, so the top keeps 8.5 ps.
 
-The outputs' paths are the same in ``shift``, so their minimum there is -10 ps too. The slice of commit 950d2cf
+The outputs' paths are the same in ``shift``, so their minimum there is -10 ps too. The slice of release 1.5
 clocks its port registers 6.4 ps earlier at FF than release 1.4's, and flat timing on the flow's parasitics read
 -2.1 ps at ``u_slice2/tx_data[66]`` in ``shift`` against the 0 ps that stood there, and -4.6 ps in ``func``. The
 slice's own SDC for ``shift`` sets the same -10 ps, which leaves its layout as it was (the same final DEF).
+
+The minimum time outside does not cover the whole of a path's hold, because the top's die pin has a hold
+requirement of its own. On sign-off's parasitics of that layout, ``u_slice2/tx_data[24]`` to ``il2_tx_data[24]``
+missed hold by 3.8 ps while the time outside was -8.5 ps at its least, and the slice held the output 25.2 ps past
+its -10 ps minimum. The slice's routing ECO therefore pads each Interlaken output (and ``rx_ready``) whose hold
+slack at FF is under 35 ps, where setup keeps 40 ps, with one buffer before its port buffer, so that the outputs
+hold about 45 ps past the mean while the budget stays at -10 ps. A constraint of -45 ps in the SDC did the same,
+but it moved the placement and the clock tree (run record Release 1.5).
 
 Every other minimum time outside is 0 ps, and the slice meets hold against it with the flow's hold repair.

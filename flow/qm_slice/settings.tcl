@@ -89,7 +89,17 @@ set port_setup_margin 45.0
 # Leave out the hold repair's padding of endpoints that already meet hold: it put back 172 of the 271 hold buffers
 # that the port setup margin took off (117 endpoints padded in the ECO's hold repair).
 set eco_hold_margin -0.01
+# Pad the Interlaken outputs to 35 ps of hold at FF against their -10 ps minimum, so that they hold 45 ps past the
+# mean. On the layout of 950d2cf, whose port registers are clocked 6.4 ps earlier at FF than release 1.4's, the top's
+# wire to il2_tx_data[24] missed hold by 3.8 ps in flat timing, where the slice held that output 25.2 ps.
+set output_hold_ports {tx_* rx_ready}
+set output_hold_margin 35.0
+set output_hold_setup_keep 40.0
+set output_hold_buffer BUFx2_ASAP7_75t_L
 set eco_slew_target 270.0
+# The scan enable pin of the reorder buffer's output clock gate, 173 ps in the flow, read 337.6 ps in sign-off
+# against 320 ps on the first layout with the Interlaken outputs padded, with five skid registers on the same net.
+set eco_scan_slew_target 150.0
 set eco_buffer_steps {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f}
 
 # routing

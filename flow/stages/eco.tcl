@@ -120,6 +120,27 @@ if {[info exists port_hold_margin]} {
   puts "eco: $padded input port endpoints padded to $port_hold_margin ps of hold"
 }
 
+# Pad the hold of the output ports' paths to a margin where setup leaves room, where the level sets the margin. The
+# port nets may not be touched, so the buffer goes before the port buffer.
+if {[info exists output_hold_margin]} {
+  set padded 0
+  set ends [find_timing_paths -path_delay min -scenes ff -to [get_ports $output_hold_ports] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $output_hold_margin]
+  foreach end $ends {
+    set port [$end pin]
+    if {[get_property $port slack_max] < $output_hold_setup_keep} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} continue
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    insert_buffer -buffer_cell $output_hold_buffer -load_pins $input -buffer_name output_hold_$padded \
+      -net_name output_hold_net_$padded
+    incr padded
+  }
+  puts "eco: $padded output port paths padded toward $output_hold_margin ps of hold"
+}
+
 # Size up the buffers that still drive a routed wire near the slew limit. Repair sizes a buffer for the wire as it
 # stands, and the rerouting that follows its changes took 11 such nets to the SRAM data pins up to 17 ps over 320 ps.
 if {[info exists eco_slew_target]} {
@@ -137,6 +158,33 @@ if {[info exists eco_slew_target]} {
     incr upsized
   }
   puts "eco: $upsized buffers sized up for slew over $eco_slew_target ps"
+}
+
+# Size up the buffers of the scan enable tree whose farthest scan enable pin passes a lower slew target, where the
+# level sets one. These long nets stay at one value in func, and sign-off's timer read their far ends at about twice
+# the flow's slew.
+if {[info exists eco_scan_slew_target]} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_\w+)$} $name -> size flavor] || ![dict exists $eco_buffer_steps $size]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SE"} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/SE"] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst < $eco_scan_slew_target} continue
+    $inst swapMaster [[ord::get_db] findMaster "[dict get $eco_buffer_steps $size]_$flavor"]
+    incr upsized
+  }
+  puts "eco: $upsized scan enable buffers sized up for slew over $eco_scan_slew_target ps"
 }
 report_slack "after repair"
 
