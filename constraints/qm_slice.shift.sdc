@@ -45,7 +45,8 @@ set core_clock [at_mean_arrival clk]
 set il_inputs [get_ports -filter "direction == input" {rx_* tx_*}]
 set il_outputs [get_ports -filter "direction == output" {rx_* tx_*}]
 set_input_delay {*}$core_clock -max 2400 $il_inputs
-set_input_delay {*}$core_clock -min 0 $il_inputs
+# The top's wire is the same in this mode, so 10 ps of it stand as the minimum here too, as in func.
+set_input_delay {*}$core_clock -min 10 $il_inputs
 set_output_delay {*}$core_clock -max 2400 $il_outputs
 # The slice holds its Interlaken outputs 10 ps past the mean in this mode too, since the paths are those of func,
 # so that the top's part may come to -10 ps (Tejat-QM slice port budgets, Minimum delays).

@@ -29,8 +29,8 @@ Station outputs (the other ``m2s_*``,           640 ps     242 ps    2,000 ps   
 ``scan_en``, ``test_mode``                      182 ps     700 ps    2,000 ps   Test ports, held by case analysis
 =============================================== ========== ========= ========== =====================================
 
-The minimum time outside is 10 ps for the Interlaken inputs in ``func``, -10 ps for the Interlaken outputs in
-both modes, and 0 ps for every other port and for the Interlaken inputs in ``shift``. In ``func`` the slice times the scan data ports at their
+The minimum time outside is 10 ps for the Interlaken inputs and -10 ps for the Interlaken outputs, in both modes,
+and 0 ps for every other port. In ``func`` the slice times the scan data ports at their
 budget like any other port, while ``scan_en`` and ``test_mode`` are held at 0, so their row times nothing there. The
 top gives the scan data paths two cycles in ``func`` (Tejat-QM specification, section Clocks and modes). The budgets
 are the port delays of the slice's constraints and its ``[[timing.port]]`` entries in sign-off.
@@ -126,7 +126,7 @@ read the constraints, and its own timing at FF holds every Interlaken output 25.
 flow parasitics). In the release run of release 1.4 (commit 3fccd79, run record Release 1.4) the least is -1.5 ps at
 ``u_slice2/tx_data[28]``, so the top keeps 8.5 ps.
 
-The outputs' paths are the same in ``shift``, so their minimum there is -10 ps too. The slice of release 1.5
+The outputs' paths are the same in ``shift``, so their minimum there is -10 ps too. The slice of commit 950d2cf
 clocks its port registers 6.4 ps earlier at FF than release 1.4's, and flat timing on the flow's parasitics read
 -2.1 ps at ``u_slice2/tx_data[66]`` in ``shift`` against the 0 ps that stood there, and -4.6 ps in ``func``. The
 slice's own SDC for ``shift`` sets the same -10 ps, which leaves its layout as it was (the same final DEF).
@@ -138,5 +138,11 @@ its -10 ps minimum. The slice's routing ECO therefore pads each Interlaken outpu
 slack at FF is under 35 ps, where setup keeps 40 ps, with one buffer before its port buffer, so that the outputs
 hold about 45 ps past the mean while the budget stays at -10 ps. A constraint of -45 ps in the SDC did the same,
 but it moved the placement and the clock tree (run record Release 1.5).
+
+The top's wire to the Interlaken inputs is the same in ``shift``, so their 10 ps minimum holds there too. With
+the 0 ps that stood there before, the layout of commit 639d865 missed hold in ``shift`` by 0.8 ps at
+``rx_data[12]`` in sign-off, and its routing ECO had taken 349 hold buffers off the RX inputs' setup paths. With the
+10 ps minimum, the earlier repairs put few hold buffers on the RX inputs, the ECO takes 14 off, and the layout's
+setup is +29.9 ps in the flow.
 
 Every other minimum time outside is 0 ps, and the slice meets hold against it with the flow's hold repair.

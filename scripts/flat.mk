@@ -86,8 +86,8 @@ register-stages:
 	  $(addprefix --liberty ,$(STAGES_LIBERTY)) | tee $(FLAT_DIR)/register_stages.log
 
 # The judge must fail on the committed reports: a budget miss, an Interlaken output under its -10 ps minimum in either
-# mode (while one at -9.6 ps passes), a skew over the limit, hold slack below zero, a line it can't read and a report
-# cut short.
+# mode (while one at -9.6 ps passes), an Interlaken input under its 10 ps minimum in shift (while one at 10.4 ps
+# passes), a skew over the limit, hold slack below zero, a line it can't read and a report cut short.
 FLAT_CASE := tests/cases/flat
 FLAT_CASE_LOG := build/flat_case/judge.log
 
@@ -103,6 +103,8 @@ test-flat-timing:
 	    && ! grep -q "^flat_timing: FAIL ss func budget u_slice1 interlaken_out" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ss shift budget u_slice2 interlaken_out min -10.4 ps under -10 ps" $(FLAT_CASE_LOG) \
 	    && ! grep -q "^flat_timing: FAIL ss shift budget u_slice1 interlaken_out" $(FLAT_CASE_LOG) \
+	    && grep -q "^flat_timing: FAIL ss shift budget u_slice0 interlaken_in min 9.6 ps under 10 ps" $(FLAT_CASE_LOG) \
+	    && ! grep -q "^flat_timing: FAIL ss shift budget u_slice1 interlaken_in min" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ss func skew u_slice5 131.0 ps" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ff func hold WNS -3.2 ps" $(FLAT_CASE_LOG) \
 	    && grep -q "^flat_timing: FAIL ff func line 9 can't be read" $(FLAT_CASE_LOG) \

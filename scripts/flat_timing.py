@@ -22,6 +22,7 @@ BUDGETS_PS = {
 MIN_BUDGETS_PS = {
     ("func", "interlaken_in"): 10.0,
     ("func", "interlaken_out"): -10.0,
+    ("shift", "interlaken_in"): 10.0,
     ("shift", "interlaken_out"): -10.0,
 }
 SKEW_LIMIT_PS = 120.0

@@ -99,7 +99,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "rx_*"
 modes = ["shift"]
-input_ns = [0.0, 2.4]
+input_ns = [0.01, 2.4]
 output_ns = [-0.01, 2.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -107,7 +107,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
-input_ns = [0.0, 2.4]
+input_ns = [0.01, 2.4]
 output_ns = [-0.01, 2.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
