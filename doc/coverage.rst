@@ -36,6 +36,11 @@ which no run of that commit makes. The bench of commit d484063 writes it in ever
 with the two exclusions (run record Release 1.3). So does the slice's whole run of release 1.4 (commit 3fccd79),
 with 1,004 of 1,004 lines and 490 of 490 branches, and the top's, with 1,360 and 619 (run record Release 1.4).
 
+The slice's whole run of release 1.5 (commit b617627) reaches 1,031 of 1,036 lines and 502 of 507 branches. What it
+leaves is the second entry of the reorder buffer's release queue (``reorder_buffer.sv`` lines 433 to 443): the free
+list now takes a cell in every cycle after its initialization, so the release queue's first entry always moves on
+and the second is never filled. The entry stays as the specification describes it, and no run reaches it.
+
 On the RTL before the freeze, the testbench of commit b2a8430 gave 1,231 of 1,237 lines and 534 of 538 branches at
 the top, in the same check run on the same day. It never wrote ``NDR_OPCODE``. It reached the branch that sends a
 cut slice access back to pending once, by chance, and the new cases moved the timing of the ``resets`` run so that
@@ -110,7 +115,13 @@ arrives. Mutant 99 loses the segmenter's decision ahead while two or more beats 
 rate case, with one beat in the FIFO, does not reach. The last two cases below catch both: the slice's run on commit cfeb107 (the command in the
 table's row, with ``coverage`` added) caught 29 of 30 and 19 of 20, with survivors 7 and 93. The slice's whole run of
 release 1.4 (commit 3fccd79), with the two held line registers and the release queue, caught the same and left the
-same survivors.
+same survivors. The slice's draw on commit f296583, with one park register, left a new survivor in it (102, the term
+that picks a new DRS for one bank stuck at 0), which the case of one-beat packets ahead of long ones (commit f4ec62f)
+catches. The slice's whole run of release 1.5 (commit b617627) caught 29 of 30 and 19 of 20, with survivors 7 and 93.
+The top's whole run of release 1.5 caught 27 of 30 and 18 of 20. Its new survivor 103 holds the term
+``park_slot[1][0] == release_slot[0]`` of the reorder buffer's read wait at 0, so the read goes ahead when both
+parked DRS and a new one all need its bank, and the new DRS is lost. Only three DRS waiting for one bank reach that,
+and no bench case makes them, so the survivor stays open until a case does.
 
 ========= ================= ================= ===============================================================
 Level     All modules       Control logic     Run

@@ -388,16 +388,19 @@ inverted output, so a chain inverts at every flop.
 ========= ===================== ===================================
 Chain     Flops                 Scan ports
 ========= ===================== ===================================
-0 to 3    4,647, 4,647, 4,647,  ``scan_in[k]`` to ``scan_out[k]``
-          4,644
+0 to 3    4,907, 4,907, 4,907,  ``scan_in[k]`` to ``scan_out[k]``
+          4,907
 ========= ===================== ===================================
 
-The chains are 16% longer than the plan's 4,000 flops, because the reorder buffer's two held line registers added
-1,024 flops to the slice. The flow's limit is 4,800 a chain.
+The chains are 23% longer than the plan's 4,000 flops, because the reorder buffer's two held line registers and its
+two park registers added 2,067 flops to the slice. The flow's limit is 5,000 a chain.
 
 The tree's leaves take up to 48 registers within 100 um, which keeps the tree at seven to nine levels. With the
 tree builder's own smaller clusters, the 18,585 registers took nine to twelve levels and reached the port registers
-37 ps later at FF than the top's frozen tree allows for (run record Release 1.4).
+37 ps later at FF than the top's frozen tree allows for (run record Release 1.4). The same settings give trees of
+seven to ten levels as the placement moves with the netlist and the constraints: the port registers' mean arrival
+at FF ranged from 168.5 to 190.9 ps over the layouts of release 1.5, of which the released one has 170.1 ps (run
+record Release 1.5).
 
 The macros are taken off the clock before the tree is built, because the tree builder would give them a tree of
 their own. Each macro then gets a clock buffer beside its clock pin, fed from the buffer tree of its own clock net at

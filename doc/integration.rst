@@ -368,14 +368,14 @@ Scan and test mode
 
 The block has 29 scan chains, each within one clock domain, so no lockup latches are needed. ASAP7 scan flops have
 an inverted output, so a chain inverts at each flop, and the buffers and inverters on a chain decide whether it
-inverts as a whole. The lengths below were traced from the final netlists of release 1.4, and a shift simulation
-through every chain of the final top passes there (run record Release 1.4). Release 1.4 lays the slice out afresh
-with 562 more registers, so each slice chain changed its registers and its length, and chains 0 to 2 now invert.
+inverts as a whole. The lengths below were traced from the final netlists of release 1.5, and a shift simulation
+through every chain of the final top passes there (run record Release 1.5). Release 1.5 lays the slice out afresh
+with 1,043 more registers, so each slice chain changed its registers and its length, and all four now invert.
 
 ============================ ======================= ============ ============================ ===================
 Chains                       Ports                   Clock        Length (registers)           Inverting
 ============================ ======================= ============ ============================ ===================
-Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,647, 4,647, 4,647, 4,644   yes, yes, yes, no
+Slice k (k = 0 to 5), 4 each ``scan_in[4k+3:4k]``    ``clk``      4,907, 4,907, 4,907, 4,907   yes, yes, yes, yes
 Top core, 4                  ``scan_in[27:24]``      ``clk``      3,670, 3,670, 3,670, 3,669   no, no, no, yes
 Management, 1                ``scan_in[28]``         ``mgmt_clk`` 167                          yes
 ============================ ======================= ============ ============================ ===================

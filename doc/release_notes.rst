@@ -1,6 +1,69 @@
 Tejat-QM release notes
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of the slice: in a run of one-beat lines, as with stored packets of 1 to 16 bytes, TX
+idled about once in nine cycles although the buffer held the next line. The free list took no cell in the cycle
+that wrote its gather word, and a DRS write held off a read of the same bank. The free list now takes a cell in
+every cycle, and the reorder buffer parks a DRS whose bank is being read in one of two park registers, so that a
+read waits only when both parked DRS and a new one all need its bank (specification, Dequeue and reorder). No
+register or pin changes. The slice is laid out afresh by the flow that CI runs, and its routing ECO pads the
+Interlaken outputs to 35 ps of hold. The top keeps release 1.1's layout and netlist (run record Release 1.5).
+Release 1.5 is built from commit b617627 (tag ``v1.5``).
+
+Sign-off
+^^^^^^^^
+
+The release run is one ``make signoff THREADS=14 SIGNOFF_RUN_ARGS=--record`` from a checkout whose ``build/`` held
+only release 1.1, built beforehand by ``make eco-base`` (run record Release 1.5). It ran 102 min, with CI's run
+beside it for its first 47 min, and ended with status 0.
+
+======================================== ============================================================================
+Step                                     Result
+======================================== ============================================================================
+Slice, whole sign-off run                SIGNOFF PASS, 28 checks; setup +41.8 ps, hold +5.8 ps, 123.0 mW
+Top, whole sign-off run                  SIGNOFF OPEN, 29 checks pass, only IR open (``tool:``); ``frozen``
+                                         passing; setup +20.6 ps, hold +8.0 ps, 766.4 mW
+Top, own IR check (``make ir-top``)      PASS, 1.132% at most at a slice (2.5%), 1.544% with the slice's own (3%)
+Flat timing, both modes, SS and FF       PASS: setup and hold met (+12.9 and +2.8 ps), skew 75.6 ps at most, every
+                                         slice port budget met, the Interlaken output minimum at -5.3 ps (-10 ps)
+Slice abstract against release 1.1       PASS, outline, 1,497 pins and obstructions the same
+Hand-off views loaded back               PASS at SS, TT and FF
+Pin order, scan shift of all 29 chains   PASS
+======================================== ============================================================================
+
+Changes for chip integration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* TX keeps one beat a cycle in a run of one-beat lines while the buffer holds the next line and ``tx_ready`` is
+  high, also while DRS writes come on consecutive cycles.
+* The slice has 1,043 more registers (19,628), 1,024 of them the two park registers' lines. Its four scan chains now
+  hold 4,907 registers each, and all four invert (Tejat-QM integration notes, section Scan and test mode).
+* The pins and the abstract are those of release 1.1. The slice's timing views are new, with the mean clock arrival
+  at its port registers at 267.6 ps at SS and 170.1 ps at FF (release 1.4: 278.7 and 174.9 ps).
+* The slice holds its Interlaken outputs about 45 ps past its mean at FF, where its constraints ask for 10 ps, and
+  the Interlaken inputs' 10 ps and outputs' -10 ps minimum times outside now hold in ``shift`` too (Tejat-QM slice
+  port budgets, Minimum delays).
+
+Known limits and open items
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limits of release 1.4 stand, but for its small slice margins. The slice's tree builder gives its port
+registers a mean clock arrival that moves with the placement (168.5 to 190.9 ps at FF over the layouts tried for
+this release), and the top's hold into the slice pins and out of them move in opposite ways with it. The released
+layout's margins are flat hold +2.8 ps at FF on ``u_slice2``'s Interlaken outputs and slice hold +5.8 ps. The slice's scan chains are 23% longer than the plan's 4,000 registers, and its
+starting utilization is 64.51% against 62% +- 1. The second entry of the release queue is no longer reached. The
+top's mutants check leaves a new survivor, 103, in the park registers' read wait, which no bench case reaches.
+
+Rebuilding it
+^^^^^^^^^^^^^
+
+From a clean checkout of ``v1.5``, run ``make signoff THREADS=14``. It rebuilds release 1.1 from commit 7e8d072 in
+``build/base/`` for the top, lays the slice out and signs off both levels. Releases 1.2 to 1.4 are rebuilt from
+their own commits, d484063, 87989e8 and 3fccd79, in the same way.
+
 Release 1.4
 -----------
 

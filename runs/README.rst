@@ -142,6 +142,22 @@ Release 1.4 (3fccd79)                    slice    ECO          +8.7     0       
 Release 1.4 (3fccd79)                    slice    sign-off     +10.9    --       +0.9      --         --     --          Release 1.4
 Release 1.4 (3fccd79)                    top      sign-off     +13.1    --       +8.0      --         --     --          Release 1.4
 Fresh top, slice of 3fccd79              top      ECO          +24.5    0        +16.0     --         0      --          Release 1.4
+One park register (f296583)              slice    ECO          +17.8    0        +6.0      --         0      66.9%       Release 1.5
+One park register (f296583)              slice    sign-off     +18.0    --       +3.3      --         --     --          Release 1.5
+One park register (f296583)              top      sign-off     +25.2    --       +2.3      --         --     --          Release 1.5
+Two park registers (950d2cf)             slice    ECO          +13.0    0        +4.9      --         0      67.6%       Release 1.5
+Two park registers (950d2cf)             top      sign-off     +11.5    --       +7.1      --         --     --          Release 1.5
+Outputs at -45 ps in the SDC, trial      slice    ECO          +5.9     0        +1.4      --         0      --          Release 1.5
+Outputs at -45 ps in the SDC, trial      slice    sign-off     +13.1    --       +0.2      --         --     --          Release 1.5
+Outputs at -45 ps in the SDC, trial      top      sign-off     +25.2    --       -6.6      --         --     --          Release 1.5
+Outputs padded in the ECO (639d865)      slice    ECO          +11.8    0        +5.1      --         0      67.6%       Release 1.5
+Outputs padded in the ECO (639d865)      slice    sign-off     +15.0    --       -0.8      --         --     --          Release 1.5
+Release 1.5 (b617627)                    slice    placement    +42.2    0        -2.1      --         --     65.7%       Release 1.5
+Release 1.5 (b617627)                    slice    clock tree   +14.6    0        +5.5      --         --     67.2%       Release 1.5
+Release 1.5 (b617627)                    slice    route        +26.5    0        +6.9      --         0      67.4%       Release 1.5
+Release 1.5 (b617627)                    slice    ECO          +29.9    0        +6.9      --         0      67.5%       Release 1.5
+Release 1.5 (b617627)                    slice    sign-off     +41.8    --       +5.8      --         --     --          Release 1.5
+Release 1.5 (b617627)                    top      sign-off     +20.6    --       +8.0      --         --     --          Release 1.5
 ======================================== ======== ============ ======== ======== ========= ========== ====== =========== ===========================
 
 Overflow is in routing tracks at the end of global routing, and DRC is the router's count of violations. A dash
